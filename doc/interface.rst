@@ -46,8 +46,8 @@ The input assembler offers a word with ``idx_valid`` and holds it, unchanged,
 until an edge at which ``idx_ready`` is 1. ``idx_ready`` is a registered
 output, so the GWD keeps a two-entry skid buffer behind the pin registers.
 ``idx_ready`` is 0 while the GWD is in reset, during the tag sweep that
-follows reset and during a serial wrap sweep (see the specification, Reuse
-lookup).
+follows reset, and during the drain and sweep of a serial wrap (see the
+specification, Reuse lookup).
 
 Index groups
 ~~~~~~~~~~~~
@@ -90,8 +90,10 @@ bits         field             meaning
 ===========  ================  ==========================================================
 
 After reset the configuration is a triangle list, both limits at 32, every
-core enabled and draw tag 0. A change of ``core_mask`` applies to batches
-whose dispatch starts after the packet has been taken. A batch already sent,
+core enabled and draw tag 0. A change of ``core_mask`` applies to every
+batch whose core is chosen from the second cycle after the packet has been
+taken. Batches closed before the packet may go out under either mask, so the
+order of a mask change against those batches is free. A batch already sent,
 or being sent, to a core that the packet disables completes on that core and
 its returns are taken as usual.
 
@@ -118,7 +120,8 @@ sent with ``disp<c>_valid`` for one cycle and costs one dispatch credit, except
 the restart beat, which costs none. The GWD never sends a beat without a
 credit. Each pulse of ``disp<c>_credit`` (1 for one cycle) grants one credit.
 The GWD counts up to 255 credits for each core, so a core may grant any
-number of beat buffers up to 255.
+number of beat buffers up to 255. More outstanding credits than 255 is a
+protocol error of the core.
 
 ===========  ==========  ===============================================================
 bits         field       meaning
@@ -171,8 +174,9 @@ different links. Each bank writes one beat a cycle, so the others wait in
 their port FIFOs. The bank serves the waiting links in a fixed rotation. The
 order in which beats of different links are written is free, because each
 slot has one owner. A beat for a slot that the injector is reading in the
-same cycle wins the bank, and the read waits, but a slot is only read after
-its ready bit is set, which is after both its beats have been written.
+same cycle wins the bank, and the read waits for a cycle in which the bank
+has no write. A slot is only read after its ready bit is set, which is after
+both its beats have been written.
 
 Link restart
 ~~~~~~~~~~~~
@@ -187,8 +191,9 @@ credit across it.
    set) and repeats it every 256 cycles until that core's answer arrives.
 3. A core that receives a restart beat drops all work from before it, sets
    its return credits to 0, sends one return beat with the answer bit (108)
-   set, and only then grants its dispatch credits. It needs no credit to send
-   the answer. A core that is out of reset answers within 64 cycles of the
+   set, and only then grants its dispatch credits, the first at the earliest
+   in the cycle after the answer. It needs no credit to send the answer, and
+   it takes a restart beat even when all its buffers are full. A core that is out of reset answers within 64 cycles of the
    restart beat, so a restart beat that reaches a core still in reset is
    repeated until the core can answer.
 4. Until the answer arrives, the GWD ignores every ``disp<c>_credit`` pulse
@@ -230,20 +235,25 @@ primitive of a draw carries ``draw_end``. When a draw has no primitive in its
 last batch (a list of 97 indices whose index 96 is the first of a new batch,
 or a draw of one or two indices), its last primitive goes without
 ``draw_end``, and a word with ``no_prim`` and ``draw_end`` follows it. A draw
-with no index at all still ends with such a word.
+with no index at all still ends with such a word. A ``no_prim`` word carries
+the draw's ``draw_tag``.
 
 Reset
 -----
 
-``gpu_rst_n`` is synchronized inside the GWD by two registers and reaches
-every register as a synchronous reset four cycles after the pin changes.
+``gpu_rst_n`` is synchronized inside the GWD by two registers, and one more
+register stage in the synchronizer and one in each unit carry it to the
+registers, which are first reset at the fifth rising edge after the pin
+falls.
 Its minimum length at the pin is 4 cycles of ``gpu_clk`` in mode func.
 After the pin rises, the GWD leaves reset within 4 cycles and then clears the
 tag tables, which takes 128 cycles, while ``idx_ready`` stays 0. Outputs other
 than ``idx_ready`` are valid from the first cycle after reset: the restart
 beats are sent and returns after a restart answer are taken during the sweep.
 
-Every output is 0 in reset. No port takes a transfer while the logic behind
+Every output is 0 in reset, and the configuration returns to its reset
+values, so the input assembler sends a configuration packet again and
+resumes at a draw boundary. No port takes a transfer while the logic behind
 it is in reset. A reset of the GWD alone, with the cores and the tiler
 running, drops the work in flight inside the GWD. The link restart makes sure
 that no credit is lost and no stale return is written. A tiler word that was
@@ -274,7 +284,7 @@ Shared resources and their order
 case                                             outcome
 ===============================================  ============================================================
 two return beats for one bank in one cycle       one is written, the other waits in its FIFO; order free
-a return write and an injection read, one bank   the write wins and the read waits a cycle
+a return write and an injection read, one bank   the write wins and the read waits for a free cycle
 two allocations in one tag set in one cycle      the first goes to way 0 and the second to way 1
 a group repeating an index                       the later lane takes the earlier lane's slot
 a lookup hitting a slot written in that cycle    the hit is taken from the bypass, never from the stale tag

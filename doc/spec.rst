@@ -1,8 +1,31 @@
 Phuket-GWD specification
 ========================
 
-.. This file is extended section by section. The sections below fix the
-   formats and the unit connections that every unit is written against.
+The geometry work distributor (GWD) sits between the two shader-core columns
+of the GPU. It takes indexed geometry from the input assembler, looks every
+index up in a four-lane reuse cache and gives each new vertex a slot in a
+reorder window. The stream is cut into batches of at most 32 new vertices or
+32 primitives, and each batch is sent to the least-loaded enabled core. The
+cores return shaded vertices out of order into eight position banks. A ready
+bit per slot lets the injector release each primitive to the tiler, in API
+order, as soon as its three vertices are in.
+
+The block is built flat in ASAP7, with one clock, 42 SRAM macros and about
+85,000 cells. What is seen at the ports is given in Phuket-GWD interface, and
+the layout in Phuket-GWD floorplan.
+
+::
+
+                             +--> gwd_staging --> gwd_dispatch --> disp0..7
+                             |
+   idx --> gwd_input --> gwd_reuse --> gwd_assemble --> gwd_primq --+
+                         (L0 to L3)                                 |
+                                                                    v
+   ret0..7 --> gwd_return --> gwd_bank x 8 -----------------> gwd_inject --> tile
+
+   gwd_batches keeps the ring of batch records that the other units open,
+   close, retire and free.
+
 
 Formats
 -------
@@ -25,22 +48,543 @@ At WINDOW_BATCHES below 64 the batch field narrows to clog2(WINDOW_BATCHES)
 bits, and slots, pointers and rows narrow with it. The macros keep their
 depth of 256 and the unused rows stay unused.
 
+Because the bank is taken from the low slot bits, consecutive new vertices of
+a batch land in different banks. Vertices 0, 8 and 16 of one batch share
+bank 0, which is the worst case for the release latency.
+
 Main parameters
 ---------------
 
-=================  =======  ===================================================
-parameter          value    reason
-=================  =======  ===================================================
-WINDOW_BATCHES     64       batches in the reorder window, accepted 16 to 64
-REUSE_BATCHES      8        a hit reaches at most 7 batches behind the open one
-free distance      9        batch b is freed when batch b + 9 has retired
-SERIAL_BITS        16       batch serial in the tag entries
-wrap threshold     2^16-256 the drain and sweep start when the open serial reaches it
-staging depth      16       batches between the open batch and the dispatch head
-return FIFO        8        beats per return port
-dispatch credits   255      most credits counted for one core
-restart repeat     256      cycles between restart beats until the answer
-=================  =======  ===================================================
+=================  ========  ===================================================
+parameter          value     reason
+=================  ========  ===================================================
+WINDOW_BATCHES     64        batches in the reorder window, accepted 16 to 64
+REUSE_BATCHES      8         a hit reaches at most 7 batches behind the open one
+free distance      9         batch b is freed when batch b + 9 has retired
+SERIAL_BITS        16        batch serial in the tag entries
+wrap threshold     2^16-256  the drain and sweep start when the open serial reaches it
+staging depth      16        batches between the open batch and the dispatch head
+return FIFO        8         beats per return port, and return credits per core
+dispatch credits   255       most credits counted for one core
+restart repeat     256       cycles between restart beats until the answer
+tag sweep          128       cycles to clear every tag row, after reset and at a wrap
+fetch window       8         primitives ahead of the head that the injector checks
+=================  ========  ===================================================
+
+The sections below derive these values.
+
+Input
+-----
+
+The index word is registered at its pin. Because ``idx_ready`` is a
+registered output, a two-entry skid buffer catches the words that arrive
+while it falls. The input unit decodes configuration packets, which take
+effect at the next draw, and marks the first and last group of each draw. A
+group leaves the unit with its valid lanes, the position of lane 0 in the
+draw, and its draw marks.
+
+A nonzero ``core_mask`` is the one field that does not wait for the next
+draw. The dispatcher takes it straight from the index pin register in the
+cycle after the packet is taken, and from its own mask register after that.
+A batch whose core is chosen in any later cycle therefore sees the new mask.
+A packet with an empty mask leaves the mask as it was.
+
+In fan mode the unit repacks the stream so that lane 0 of every group holds
+the centre index and lanes 1 to 3 hold the next three indices. For example,
+a fan draw of indices 10 to 16 arrives as (10 11 12 13) and (14 15 16 -) and
+leaves the unit as (10 11 12 13) and (10 14 15 16). The fan then advances
+three indices a group, and the centre is looked up again in every group.
+
+Reuse lookup
+------------
+
+Each lane keeps its own copy of the tag table, two ways of 128 sets, in two
+of the eight two-port register files. Four lookups a cycle then need no
+shared read port. A new group can enter every cycle.
+
+=====  ========================================================================
+stage  work
+=====  ========================================================================
+L0     group register
+L1     each lane drives set index[6:0] to the read port of its two way macros
+L2     tag data out of the macros, then the compare, the check against the
+       allocations of the last two L2 cycles, the live check, the allocation
+       of up to two new slots and both batch cuts
+L3     allocations written to all four lane copies, the first into way 0 and
+       the second into way 1, and new indices written to staging
+=====  ========================================================================
+
+A lane hits when a way holds its index with the valid bit set and a serial
+less than REUSE_BATCHES behind the serial of the open batch. The serial test
+is the live check. A batch is freed only after it has fallen more than
+REUSE_BATCHES behind (see `Reuse distance and free bound`_), so a slot that
+passes the test is always live. When both ways match, the entry with the
+newer serial wins.
+
+The compare, the check against earlier allocations and the live check form
+one loop with the allocation, because each group must see the allocations of
+the group just ahead. That loop is resolved inside L2 and is not pipelined.
+The L3 write lands at the same edge at which the group two behind reads its
+tags, and the register files return the old word for a row written in the
+same cycle. L2 therefore also compares against the allocations of the last
+two L2 cycles, which covers both groups that can miss a write in flight.
+
+Within a group, a lane that repeats an earlier lane's index takes that
+lane's slot. A group with more than two new vertices stays in L2 for a
+second cycle to allocate the rest, and the group behind it is held in L1. A
+group held in L1 repeats its tag read in its last L1 cycle, so its data is
+never older than the two cycles that the bypass covers.
+
+As an example, take the group (7, 9, 7, 12) where only 9 is in the cache.
+Lane 0 allocates {b, v}, lane 1 takes the slot found for 9, lane 2 takes
+lane 0's slot and lane 3 allocates {b, v+1}.
+
+Each new vertex gets the next vertex number of the open batch. L2 also
+decides both cuts. The vertex cut falls before a new vertex that would
+exceed ``vertex_limit``. The primitive cut falls after the lane that
+completes the ``prim_limit``-th primitive of the batch, and the primitive
+count follows from the topology and the lane positions alone. Every lane
+leaves L2 with its batch number.
+
+Assembly
+--------
+
+The assembler builds primitives from the slot stream using the topology and
+the lane positions, as given in Phuket-GWD interface, Primitives. A primitive
+belongs to the batch that is open when its last index is looked up, and gets
+the next primitive number of that batch. Its entry is written one primitive
+late, so that ``end_of_batch`` is known when it is written. A strip group can
+complete four primitives, whose consecutive numbers fall in four different
+primitive-queue macros, so the writes of one cycle never collide.
+
+Batches
+-------
+
+The batch unit keeps a ring of WINDOW_BATCHES batch records. A batch opens
+when the first lane after a cut needs it, and closes at its vertex limit,
+its primitive limit or the end of a draw. Each batch takes the next serial.
+The first batch of a draw takes the previous serial plus REUSE_BATCHES
+instead, so no hit crosses a draw.
+
+A batch retires, in ring order, when the ready bits of all its new vertices
+are set (read through ``chk_batch`` and ``chk_ready``), every one of its
+primitives has left the fetch stage, and the batch before it has retired. A
+batch with no primitive retires on its vertices alone. A batch with no new
+vertex is never dispatched. The slots and entries of a batch are freed when
+the batch REUSE_BATCHES + 1 later has retired, and its ready bits are cleared
+when it opens again.
+
+Staging and dispatch
+--------------------
+
+Staging holds the index of every new vertex until its batch is dispatched,
+in two single-port 256x32 macros (see Formats). Writes from L3 have priority.
+Each macro is read on its own in any cycle in which it is not written, and
+the dispatch beat is assembled in flops from the two reads.
+
+The dispatcher takes closed batches in ring order. For each batch it chooses
+the enabled core with the fewest outstanding vertices (dispatched minus
+returned) that has a credit, with ties going to the lower core number, and
+sends all the batch's beats to that core in vertex order. The last beat
+carries ``batch_end``. Every beat spends one credit, and a beat waits until
+the chosen core has one. A beat is built next to the staging pair and leaves
+on one of two trunks, west for cores 0 to 3 and east for cores 4 to 7.
+
+Return and banks
+----------------
+
+Each return beat is registered at its pin, crosses the bank field to a
+station at the edge of the spine and is written into that port's FIFO. The
+beat at the head of a FIFO goes to bank slot[2:0]. Every bank has an arbiter
+that serves the FIFO heads waiting for it in a fixed rotation, one beat a
+cycle. The winning beat is registered next to the bank's macros and written
+in the next cycle.
+
+Beat 0 writes {y, x} into the low position macro and the handle into the
+attribute macro. Beat 1 writes {w, z} into the high position macro and sets
+the slot's ready bit at the same edge. Beat 1 follows beat 0 on its link and
+both go through the same FIFO, so a set ready bit means both are written.
+Every beat 1 taken also sends ``vtx_returned`` to the dispatcher, which
+keeps the outstanding count of each core.
+
+A write wins its bank over an injection read, and the read waits for a
+cycle in which the bank is not written. The ready bits of bank b sit in a
+sub-array of 256 flops beside its arbiter, with one set port, the clear port
+for a reopening batch, the read ports of the head check and the batch
+check.
+
+Primitive queue and injection
+-----------------------------
+
+The primitive queue holds one entry per primitive in eight single-port
+256x34 macros. Writes from the assembler have priority, and a small
+read-ahead in flops hides the cycles in which a read loses its macro.
+
+The injector takes batch descriptors from the batch unit in ring order and
+reads their entries in primitive order. It keeps a fetch window of the next
+eight primitives and takes one new primitive into it each cycle. Its head
+check reads the ready bits of the window's primitives ahead of the head.
+Ready bits only rise while a slot is live, so a bit seen set stays valid,
+and the check restarts at the first primitive that it found not ready.
+
+Each vertex is read as soon as its ready bit is seen. Each bank serves the
+oldest request addressed to it, and a slot that the previous primitive has
+already fetched is taken from that fetch instead of being read again. A
+primitive is released when it is the oldest and its three vertices are
+ready, so primitives leave in order. Read data goes from the macro pins to
+the tiler output register in one cycle. Data fetched before its primitive
+is released waits in the fetch queue.
+
+``tile_ready`` is not registered. It drives the load enable of the output
+register and the pop of the fetch queue directly, so a word can leave every
+cycle. The header carries the primitive number in its draw, counted from 0
+modulo 65,536, the draw tag, and ``draw_end`` on the last primitive of the
+draw. The injector sends ``done_valid`` when every primitive of a batch has
+left the fetch stage.
+
+Reuse distance and free bound
+-----------------------------
+
+We free a batch once the batch REUSE_BATCHES + 1 later has retired. To see
+why this is enough, follow one primitive of batch P. Its three indices are
+looked up in three consecutive lookups. For a list or a strip these are its
+own three positions. For a fan they are positions k-1 and k with the centre
+repeat in lane 0 between them, because the centre is looked up again in
+every group. Both cuts fall on boundaries between lanes, and one boundary
+holds at most one cut, so at most two cuts fall between the first of the
+three lookups and the last. The batch that is open at the first lookup is
+therefore P - 2 or later.
+
+Each vertex of the primitive is either allocated in the batch open at its
+lookup or hits a slot at most REUSE_BATCHES - 1 = 7 batches behind that
+batch. The serial of each batch is at least one ahead of its predecessor, so
+a serial distance below 8 means a ring distance below 8 as well. The oldest
+slot that a primitive of batch P can point to is then in batch
+P - 2 - 7 = P - 9.
+
+When batch b + 9 has retired, every batch up to b + 9 has retired in ring
+order, and all their primitives have left the fetch stage. A primitive of a
+later batch reaches back at most to b + 1, so nothing can still read batch
+b. The free distance is REUSE_BATCHES + 1 = 9.
+
+A strip with ``prim_limit`` 1 reaches the bound. Every primitive closes its
+batch, so the cuts after positions k-2 and k-1 both fall inside primitive
+k-2, whose first vertex can hit 7 batches behind the batch open at k-2. A
+fan without the centre repeat would break the bound, because the centre's
+first slot would stay in batch 0 for the whole draw.
+
+The tag table is sized for this distance. The open batch and the seven
+behind it hold at most 256 new vertices, the number of entries in one lane's
+copy. With 32 primitives a batch, a grid whose rows hold up to about 200
+triangles keeps the reuse between rows, because the shared vertices of the
+row above were allocated no more than 7 batches earlier.
+
+Window and staging
+------------------
+
+A ring position can be opened again only when its previous batch is freed,
+that is when the batch 9 later has retired. At most WINDOW_BATCHES - 9
+batches are therefore in flight between the oldest unretired batch and the
+open one, which is 55 at 64 and 7 at 16. With full batches at one primitive a
+cycle, the core round trip must stay below about 55 x 32 = 1,760 cycles at
+64, and about 220 cycles at 16, for the throughput to hold.
+
+Every new vertex costs one staging write and one staging read, and each of
+the two macros does one access a cycle. Staging therefore caps the block at
+one new vertex a cycle over any long run, although L2 can allocate two in a
+single cycle. An indexed triangle list needs about 0.5 new vertices a
+triangle when reuse works and about 1.01 when rows fall outside the reuse
+distance, so the ceiling is above the throughput target in both cases.
+
+The two macros hold 512 entries, which is 16 batches of 32. We need two of
+them for full rate, the open batch being written and the batch being read.
+The other 14 let the lookup run ahead while the chosen core waits for
+credits. Batch b can open only when the batch 16 behind it has been fully
+read, and the lookup stalls on that condition.
+
+Credit loops
+------------
+
+Each external crossing takes one cycle, because the output and input budgets
+of the core links add up to the period and the cores build their trees to
+the same insertion delay (see `Clocking`_).
+
+A return credit goes around a loop of six registers before the buffer it
+freed can be used again. Take a beat that leaves port c's FIFO in cycle 0.
+
+=====  ==================================================================
+edge   register loaded
+=====  ==================================================================
+1      credit pulse register at ``ret<c>_credit``
+2      the core's credit input register
+3      the core's beat register, with a new beat on ``ret<c>_data``
+4      the GWD pin register
+5      the station at the spine edge
+6      the port FIFO, from which the beat can leave in cycle 6
+=====  ==================================================================
+
+One beat a cycle on a port therefore needs 6 credits. We grant 8, the
+smallest power of two above the loop, and make the FIFO 8 deep, so a FIFO can
+never overflow. The two spare credits cover a core that takes up to two more
+cycles between its credit register and its beat.
+
+The dispatch loop is longer, because the beat passes the trunk station and
+the credit pulse passes a station on its way to the dispatcher.
+
+=====  ==================================================================
+edge   register loaded
+=====  ==================================================================
+1      beat register beside the staging pair (credit spent in cycle 0)
+2      trunk station at the north end of the edge strip
+3      ``disp<c>_data`` pin register
+4      the core's beat input register
+5      the core's credit register, pulse on ``disp<c>_credit``
+6      the GWD pin register
+7      the credit station beside the trunk station
+8      the credit counter, usable for the choice in cycle 8
+=====  ==================================================================
+
+A core that frees a buffer in the cycle after it samples the beat needs 8
+credits to take one beat a cycle. Staging gives at most one new vertex a
+cycle, which is half a beat, and 4 credits already sustain that rate.
+
+Latencies
+---------
+
+The limits are 6 cycles from a return beat at its pin to its ready bit being
+usable, and 5 cycles from a release to the word at the tiler port, both
+without contention. The end-to-end figure of the latency run may therefore
+not exceed 11 cycles. Cycle n is the cycle after edge n.
+
+For the return path, edge 0 is the edge at which the pin register samples
+beat 1 of the vertex.
+
+=====  ==================================================================
+cycle  return path
+=====  ==================================================================
+0      beat in the pin register, crossing the bank field
+1      beat in the station, written into the port FIFO at the end of the cycle
+2      beat at the FIFO head wins its bank's arbiter, write register loaded
+3      write at the macro pins, macro write and ready-bit set at the end
+4      ready bit seen by the head check
+=====  ==================================================================
+
+The ready bit is usable in cycle 4, two cycles inside the limit.
+
+For the release path, cycle 0 is the cycle in which the injector decides the
+release. The slowest uncontended case is a primitive whose three vertices
+are still to be read, shown for three banks and for one bank.
+
+=====  ===================================  ===================================
+cycle  vertices in three banks              vertices in one bank
+=====  ===================================  ===================================
+0      release decided                      release decided
+1      three read addresses at bank pins    first read address at the bank pins
+2      read data to the output register     first data to the output register,
+                                            second address at the pins
+3      ``tile_valid`` with the word         second data, third address
+4                                           third data to the output register
+5                                           ``tile_valid`` with the word
+=====  ===================================  ===================================
+
+Three vertices in one bank meet the limit only because read data reaches the
+output register in the cycle after its address, with no read register in
+between. The latency run reports the worst uncontended time from a return
+beat at its pin to the word at the tiler port (see `Verification`_).
+
+Reset
+-----
+
+``gpu_rst_n`` passes two synchronizer stages and the synchronizer's output
+register, and each unit registers the reset once more before use. Every flop
+has a synchronous reset, because the kit's scan flops have no asynchronous
+one. The table shows a pulse of the minimum length, low at edges 1 to 4.
+
+=====  ======  ======  =====  ==========  ==============================
+edge   stage1  stage2  rst    unit reset  flops
+=====  ======  ======  =====  ==========  ==============================
+1      0       1       0      0           running
+2      0       0       0      0           running
+3      0       0       1      0           running
+4      0       0       1      1           running
+5      1       0       1      1           reset, outputs 0
+6      1       1       1      1           reset
+7      1       1       0      1           reset
+8      1       1       0      0           reset
+9      1       1       0      0           first functional edge
+=====  ======  ======  =====  ==========  ==============================
+
+The minimum length at the pin is 4 cycles, the depth of the reset pipeline.
+None of its four registers is reset itself, so from a random start state
+each can hold either value. A pulse of four cycles fills the whole pipeline
+with reset before the pin rises. Every flop is then reset on at least three
+consecutive edges, even when the first sample at the pin is lost to
+metastability, and one edge is all that a flop needs.
+
+Registers behind a clock gate see the reset only if their gate is open. Every
+gate enable is therefore forced on while the unit's reset is high.
+
+While the reset is high every output is 0, and the pin registers of
+``idx_valid``, ``ret<c>_valid`` and ``disp<c>_credit`` are held at 0, so no
+port takes a transfer. From the first cycle out of reset the tag sweep
+clears all 128 rows of the eight tag macros, one row a cycle, while
+``idx_ready`` stays 0. The serial starts at 0. Dispatch, returns and
+injection work during the sweep, so the link restart runs at the same time.
+A reset of the GWD alone, with the cores and the tiler running, drops the
+work in flight inside the GWD, and the link restart keeps the credits of both
+sides right.
+
+Link restart
+------------
+
+After reset the GWD sends a restart beat to every core, holds no dispatch
+credit and grants no return credit (Phuket-GWD interface, Link restart). The
+core answers with a return beat that has the answer bit (108) set. The
+answer needs no credit and is sent before the core's new dispatch credits.
+Until it arrives, the GWD ignores that core's credit pulses and return
+beats. A pulse or a beat that the core sent before it handled the restart
+is therefore never counted or written.
+
+A restart beat that reaches a core still in reset is lost. The dispatcher
+repeats it every 256 cycles until the answer arrives, and a core out of
+reset answers within 64 cycles. The repeat interval is well above the answer
+time plus the link delays, so a restart beat never reaches a core that has
+already answered. Such a core would drop its work and grant its credits a
+second time.
+
+The answer is decoded from the return pin register and reaches the
+dispatcher through a station, as the credit pulses do. Both paths have the
+same number of registers, so a credit pulse sent in the cycle after the
+answer is counted, and a pulse sent before it is not. Once the answer is
+seen, ``link_up`` goes high and the return unit grants the port's 8 credits,
+one pulse a cycle.
+
+Serial wrap
+-----------
+
+The 16-bit serial would wrap after 65,536 batches, and an entry written
+then would look current again. We sweep the tags before that happens. When
+the serial of a newly opened batch reaches 2^16 - 256, the input unit drops
+``idx_ready``. The lookup pipeline drains the words already taken, with
+their cuts. When the last of them has left L3, the sweep clears every tag
+row in 128 cycles, and the serial of the open batch restarts at 0. Dispatch,
+returns and injection go on throughout.
+
+The margin of 256 covers the serial advance of every word still in the
+pipeline when the threshold is seen. These are the words in L0 and L1, the
+two skid entries, the pin register and one word taken as ``idx_ready``
+falls, at most seven with the group in L2. A group can open at most four
+batches, one per lane boundary, and the first batch of a draw advances the
+serial by REUSE_BATCHES, so one word adds at most 8 + 3 = 11. Seven words add
+at most 77, and the serial stays below 2^16.
+
+With full batches the wrap comes about every two milliseconds and costs
+about 140 cycles. A stream of very short draws advances the serial by 8 a
+group and can bring a wrap every 8,000 cycles or so, which costs under 2% in
+that unusual case.
+
+Batches without primitives
+--------------------------
+
+The last batch of a draw can hold no primitive. In a list of 97 indices
+whose index 96 opens a new batch, that batch completes nothing. A draw of
+one or two indices has no primitive at all. The flag for the end of the draw
+then has no entry to ride on. The batch unit gives such a batch to the
+injector with ``iq_prims`` 0 and ``iq_eod`` 1, and the injector sends a
+tiler word with ``no_prim`` and ``draw_end`` set, after the last primitive
+of the draw, which goes without ``draw_end``. A batch with no primitive that
+does not end its draw produces no word.
+
+The injector also forgets the previous primitive's fetched slots whenever it
+passes a batch that holds no primitive. Between two primitives the ring can
+wrap, for example across 64 draws of one or two indices, and the same slot
+pointers then name new vertices. Without this rule the first primitive
+after them could take stale data from the last fetch.
+
+Clocking
+--------
+
+There is one clock, ``gpu_clk``, with two modes.
+
+===============================  ==================  ==================
+item                             func                shift
+===============================  ==================  ==================
+period                           0.952 ns            10 ns
+``scan_en``                      0                   1
+setup uncertainty                30 ps               30 ps
+hold uncertainty                 8 ps                8 ps
+setup corner                     SS, 0.63 V, 100 C   SS, 0.63 V, 100 C
+hold corners                     SS and FF           SS and FF
+===============================  ==================  ==================
+
+Port budgets are external delays counted from the mean clock arrival at the
+registers.
+
+==================  ============  ============
+ports               input         output
+==================  ============  ============
+``idx_*``           380 ps        380 ps
+``disp*``           476 ps        476 ps
+``ret*``            476 ps        476 ps
+``tile_*``          430 ps        430 ps
+``scan_*``          4 ns (shift)  4 ns (shift)
+==================  ============  ============
+
+``tile_ready`` is the one input that is not registered at its pin. After its
+430 ps budget and the uncertainty, about 490 ps remain for its buffer tree
+to the 513 load enables of the output register and ``tile_valid``, and to the
+fetch-queue pop.
+
+The clock tree is rooted at the die centre, fed from the ``gpu_clk`` pin at
+the north centre. Its insertion delay must stay within 380 ps and its skew
+within 60 ps, the figure to which the cores and the tiler build their own
+trees, so that the links close without extra margin. The tree is built on
+the registers first, and the clock pins of the 42 macros are joined to it
+afterwards, each at a tree buffer near its field. This keeps the balance
+points of the tree in the logic instead of being pulled out into the macro
+fields.
+
+Clock gates (``gwd_clock_gate``) sit on the ready sub-arrays, the return
+FIFOs, the fetch queue and the pipeline registers. Their test enable is
+``scan_en``, so every gate is open in mode shift. A gate's enable latch
+closes at the gate's own clock edge, which arrives earlier than the clock at
+its flops, so the gates are placed next to the flops they drive to keep that
+difference small.
+
+Scan
+----
+
+Every flop is a scan flop on one of 16 chains, from ``scan_in[k]`` to
+``scan_out[k]``. The chains are stitched by placement after the first global
+placement, and balanced, so their lengths differ by at most one flop. With
+our estimate of about 21,000 flops a chain holds about 1,300, which takes 13
+us to load at 100 MHz. ``scan_en`` gets its own buffer tree, since it drives
+every scan flop and every clock gate. No chain ends on the first stage of
+the reset synchronizer, because that flop samples an asynchronous pin and
+could pass a metastable value straight to a ``scan_out`` pin.
+
+Verification
+------------
+
+The testbench checks the tiler stream against a Python reference model that
+computes each primitive's positions from its indices, so it does not depend
+on how slots are assigned. Two of its runs give the figures of the locked
+limits.
+
+========================================  ===============  ==============
+figure                                    limit            run
+========================================  ===============  ==============
+``FIGURE tiler_prims_per_cycle``          at least 0.9     workload
+``FIGURE return_to_tiler_cycles``         at most 11       latency
+========================================  ===============  ==============
+
+The workload run uses an indexed triangle-list mesh and gives the activity
+for the power analysis. The unit benches of the return path and the injector
+measure the two latencies at their own boundaries (6 and 5 cycles), and a
+unit bench with a narrow serial runs across a wrap. The
+Murphi window model checks the link restart, the credits and the batch free
+rule, and the Murphi reuse model checks the L0 to L3 pipeline with its
+bypass and stalls.
 
 Unit connections
 ----------------
