@@ -36,8 +36,9 @@ scan_in            in     16     scan chain inputs
 scan_out           out    16     scan chain outputs
 =================  =====  =====  =================================================
 
-In mode func ``scan_en`` is 0. ``scan_in`` and ``scan_out`` carry data only in
-mode shift, and ``scan_out`` is 0 in the RTL, before the chains are stitched.
+In mode func ``scan_en`` is 0, ``scan_in`` is ignored and ``scan_out`` shows
+the last register of each chain, which has no meaning there. In the RTL,
+before the chains are stitched, ``scan_out`` is 0.
 
 Index link
 ----------

@@ -1,0 +1,443 @@
+Phuket-GWD integration
+======================
+
+The geometry work distributor (GWD) is placed between the two shader-core
+columns. Cores 0 to 3 face its west edge and cores 4 to 7 its east edge, the
+input assembler abuts its north edge and the tiler sits below its south
+edge. The GWD is one flat block with one clock, ``gpu_clk``, and one reset,
+``gpu_rst_n``. Every link signal is registered right at the GWD's pin, with
+the single exception of ``tile_ready``, so each link is a register-to-register
+path shared between the GWD and its neighbour, and each crossing takes one
+cycle.
+
+What is seen at the ports is specified in Phuket-GWD interface. This page
+gives what the cores, the tiler and the chip must do to match it. All
+coordinates are for the first-estimate outline, which is fixed at RTL
+freeze. The design is not yet routed, so no figure here has been measured
+on a layout.
+
+Core links
+----------
+
+Each core c has a dispatch link (``disp<c>_valid``, ``disp<c>_data[95:0]``
+out, ``disp<c>_credit`` in) and a return link (``ret<c>_valid``,
+``ret<c>_data[109:0]`` in, ``ret<c>_credit`` out). Both links spend one
+credit per beat. The receiver of the beats grants credits as one-cycle
+pulses on the credit wire, and the sender never sends a beat without a
+credit. The fields of both beats are given in Phuket-GWD interface, Dispatch
+link and Return link.
+
+A core must register every link input at its pin and drive every link output
+straight from a register. The GWD does the same, and the two 476 ps budgets
+of a core link add up to the whole period (see `Port budgets`_).
+
+Dispatch credits
+~~~~~~~~~~~~~~~~
+
+A core grants one credit for each dispatch beat buffer that it frees. The
+GWD counts up to 255 credits for each core, and more outstanding credits than
+that is a protocol error of the core.
+
+The dispatch credit loop is 8 cycles long for a core that pulses
+``disp<c>_credit`` in the cycle after it samples the beat (Phuket-GWD
+specification, Credit loops). Such a core must grant at least 8 credits to
+take one beat a cycle. Every extra cycle that a core takes between sampling a
+beat and pulsing its credit adds one credit to that figure. Staging gives at
+most one new vertex a cycle over a long run, which is half a beat, so 4
+credits hold the average rate. The full beat rate is still reached while
+staging works off a backlog, and we ask for 8 so that a core never throttles
+it.
+
+Return credits
+~~~~~~~~~~~~~~
+
+After the link restart the GWD grants each core 8 return credits, one pulse
+a cycle, and one more each time a beat leaves that core's return FIFO. The
+core spends one credit on every return beat except the restart answer. The
+return loop is 6 cycles for a core that loads its beat register in the cycle
+after it registers the credit pulse. The two spare credits cover up to two
+more cycles, so a core keeps one beat a cycle going as long as its beat
+register is loaded within three cycles of registering the credit.
+
+Beat order
+~~~~~~~~~~
+
+=====================================================================  ==========
+rule                                                                   link
+=====================================================================  ==========
+the beats of a batch go to one core in vertex order, the last with     dispatch
+``batch_end`` (bit 76)
+batches sent to one core arrive in batch order                         dispatch
+a beat with ``valid1`` (bit 75) carries a second vertex in slot        dispatch
+``slot0`` + 1
+a restart beat (bit 77) costs no credit and has every other field 0    dispatch
+each vertex comes back as two beats on its own core's return link      return
+beat 1 (z, w) follows beat 0 (x, y, attribute handle) on that link     return
+beats of other vertices may come between beat 0 and beat 1             return
+vertices may come back in any order, within and across batches         return
+both beats repeat the slot that the dispatch beat gave the vertex      return
+=====================================================================  ==========
+
+A beat for a slot that holds no outstanding vertex, or a second beat 1 for a
+complete vertex, is a protocol error that the GWD does not detect. The slot
+then holds whatever was written last, and the tiler can get wrong positions.
+
+Tiler link
+----------
+
+The GWD offers a word with ``tile_valid`` and holds it until an edge at which
+``tile_ready`` is 1. ``tile_ready`` may be 1 while ``tile_valid`` is 0. It is
+not registered at its pin, because it drives the load enable of the output
+register and the pop of the fetch queue directly, so a word can leave every
+cycle while ``tile_ready`` stays 1.
+
+The tiler must drive ``tile_ready`` to the GWD pin within 430 ps of the mean
+clock arrival. After that budget and the 30 ps setup uncertainty, about
+490 ps remain for the buffer tree inside the GWD to the 513 load enables of
+the output register and to the fetch-queue pop. Note that ``tile_valid``
+may reach the pin as late as 522 ps (952 - 430) after the clock, so
+``tile_ready`` can't be derived from ``tile_valid`` or ``tile_data`` in the
+same cycle. It must come from the tiler's own state, for example a register
+that says whether its input buffer has room.
+
+Words leave in API order. The word layout, ``draw_end`` and the ``no_prim``
+words that end a draw without a primitive are given in Phuket-GWD interface,
+Tiler link.
+
+Port budgets
+------------
+
+Budgets are external delays counted from the mean clock arrival at the
+registers. For a GWD input, the neighbour's clock-to-output and the wire to
+the GWD pin must fit in the budget. For a GWD output, the wire from the pin
+and the neighbour's input path up to its register, setup included, must fit.
+
+=================  =================  ============  ============
+ports              neighbour          GWD input     GWD output
+=================  =================  ============  ============
+``idx_*``          input assembler    380 ps        380 ps
+``disp<c>_*``      core c             476 ps        476 ps
+``ret<c>_*``       core c             476 ps        476 ps
+``tile_*``         tiler              430 ps        430 ps
+``scan_*``         test access        4 ns          4 ns
+=================  =================  ============  ============
+
+The figures are for mode func, and the link ports keep them in mode shift.
+The ``scan_*`` figure is for mode shift. In mode func the scan ports have
+476 ps, because the last flop of each chain is also a functional register.
+
+Hold is checked with a minimum external delay of 0 ps in both directions, so
+each side must meet hold on its own half of a link. The block's checks
+assume a ``BUFx2_ASAP7_75t_L`` driving every input, ``gpu_clk`` and
+``gpu_rst_n`` included, and 4 fF on every output. A neighbour should drive
+at least that strongly and load each output no more. ``gpu_rst_n`` has no
+budget (see `Reset`_).
+
+Clock
+-----
+
+==================================  ==================================
+item                                value
+==================================  ==================================
+clock                               ``gpu_clk``, rising edge only
+period                              0.952 ns in mode func, 10 ns in
+                                    mode shift
+insertion delay, pin to registers   at most 380 ps
+skew                                within 60 ps
+setup and hold uncertainty          30 ps and 8 ps, both modes
+setup corner                        SS, 0.63 V, 100 C, with OCV
+hold corners                        SS and FF (0.77 V, 0 C)
+pin                                 north edge, just west of the centre
+==================================  ==================================
+
+The tree is rooted at the die centre and fed from the pin. The cores and the
+tiler build their own trees to the same insertion delay, so the mean arrival
+at the registers is the same on both sides of every link and the links close
+without extra margin. The chip must therefore deliver ``gpu_clk`` to the
+clock pins of the GWD, the cores and the tiler in phase.
+
+The GWD's figure is a bound, and the measured insertion delay will be given
+with the hand-off views once the tree is built. If it differs from the
+figure that the neighbours built to, the chip must deliver the clock earlier
+to the block with the longer tree, by the difference, because otherwise the
+difference comes out of the link budgets.
+
+There is no other clock, and no clock leaves the block. The clock gates
+inside use ``scan_en`` as their test enable and need nothing from the chip.
+
+Pins
+----
+
+The cores and the tiler adopt this pin order and place their own link pins
+in the same order along the facing edge, so that every link runs straight
+across. Pins alternate between two layers along each edge, each on its own
+tracks. The table gives die coordinates in um for the first-estimate die of
+269.62 x 202.23 um, with the origin at the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 54 14
+
+   * - edge
+     - span (um)
+     - pins, in order
+     - layers
+   * - west
+     - core 0, y = 198.23 to 160.35
+     - ``disp0_valid``, ``disp0_data[0]`` to ``[95]``, ``disp0_credit``,
+       ``ret0_valid``, ``ret0_data[0]`` to ``[109]``, ``ret0_credit``,
+       north to south
+     - M4 and M6
+   * - west
+     - core 1, y = 160.35 to 122.47
+     - the same order for core 1
+     - M4 and M6
+   * - west
+     - core 2, y = 122.47 to 84.58
+     - the same order for core 2
+     - M4 and M6
+   * - west
+     - core 3, y = 84.58 to 46.70
+     - the same order for core 3
+     - M4 and M6
+   * - east
+     - cores 4 to 7, the same spans as cores 0 to 3
+     - the same order, core 4 northmost
+     - M4 and M6
+   * - north, west third
+     - x = 40.94 to 48.94
+     - ``scan_en``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``,
+       west to east
+     - M5 and M7
+   * - north, centre
+     - x = 121.37 to 147.87, 0.192 um apart
+     - ``idx_valid``, ``idx_ready``, ``idx_cfg``, ``idx_last``,
+       ``idx_keep[0]`` to ``[3]``, ``idx_data[0]`` to ``[59]``,
+       ``gpu_rst_n``, ``gpu_clk``, ``idx_data[60]`` to ``[127]``, west to
+       east
+     - M5 and M7
+   * - north, east third
+     - x = 220.68 to 228.68
+     - ``scan_in[8]`` to ``[15]``, ``scan_out[8]`` to ``[15]``, west to east
+     - M5 and M7
+   * - south, centre
+     - x = 110.14 to 159.48, 0.096 um apart
+     - ``tile_valid``, ``tile_ready``, ``tile_data[0]`` to ``[511]``, west to
+       east
+     - M5 and M7
+
+The rules behind the table hold for the final outline as well. Each side
+edge carries its links from 4 um below the north die edge down to 46.7 um
+above the south die edge, in four equal segments of 210 pins, core 0 and
+core 4 in the northmost. That keeps the link pins off the south band, whose
+macros leave no room for link registers. The index, clock and reset pins sit
+around the centre of the north edge, each scan group is spread over 8 um in
+the middle of an outer third, and the tiler pins are centred on the south
+edge. The pin script computes the positions again from the real outline.
+
+Power
+-----
+
+The grid is fed from flip-chip bumps in a staggered array, one supply pair
+(``VDD``, ``VSS``) for the whole block. The ``VDD`` bumps sit on a 50 um
+grid centred on the die and the ``VSS`` bumps on the same grid shifted by
+25 um in x and in y, each at least 10 um inside the die edge. Each bump has a
+16 um pad over a 4 um M9 bump strap of its net. For the first-estimate die
+that gives 15 ``VDD`` and 16 ``VSS`` bumps.
+
+=====  =================================  ======================
+net    x (um)                             y (um)
+=====  =================================  ======================
+VDD    34.81, 84.81, 134.81, 184.81,      51.12, 101.12, 151.12
+       234.81
+VSS    59.81, 109.81, 159.81, 209.81      26.12, 76.12, 126.12,
+                                          176.12
+=====  =================================  ======================
+
+=================================  ==================================
+item                               value
+=================================  ==================================
+static IR drop limit               3% per rail, 21 mV at 0.7 V
+estimated drop                     about 17 mV (Phuket-GWD floorplan,
+                                   IR budget)
+estimated power                    147 mW, of which 87 mW in macros
+current                            about 210 mA per rail, 14 mA per
+                                   bump
+=================================  ==================================
+
+The bumps land on the block's own M9 straps, so the whole 3% is spent inside
+the GWD, from the bumps to the cell and macro pins. Any drop in the package
+and the bumps themselves is outside that budget and must be carried by the
+chip. The power figure is a planning estimate, with 3 mW for each 256x64
+macro and 1.5 mW for each smaller one, until the power analysis with the
+workload activity replaces it. No static IR analysis has been run yet.
+
+Signals route on M1 to M7 and the grid uses M8 and M9, so no layer over the
+block is free for chip routing.
+
+Test
+----
+
+======================  ==============================================
+item                    value
+======================  ==============================================
+chains                  16, from ``scan_in[k]`` to ``scan_out[k]``
+chain length            balanced within one flop, about 1,300 flops
+                        each at the estimate of 21,000 flops
+shift                   mode shift, ``scan_en`` at 1, ``gpu_clk`` at
+                        10 ns (100 MHz), about 13 us per load
+``scan_en`` in func     0
+clock gates             ``scan_en`` is their test enable, so every gate
+                        is open during shift
+======================  ==============================================
+
+Every flop is a scan flop, and the chains are stitched by placement, so
+their order is known only from the routed netlist. With ``scan_en`` at 0 the
+block is timed as in mode func, so a capture clock of up to 1.05 GHz is
+covered. In mode func each ``scan_out`` pin follows the last flop of its
+chain and toggles with functional data, and the chip must not use it
+outside test. The 42 macros are not on the chains, and the GWD has no
+memory test logic.
+
+Reset
+-----
+
+================================  ==============================================
+item                              value
+================================  ==============================================
+pin                               ``gpu_rst_n``, active low, asynchronous at the
+                                  pin on both edges
+minimum length                    4 cycles of ``gpu_clk``, with the clock running
+registers first reset             at the fifth rising edge after the pin falls
+outputs in reset                  all 0
+out of reset                      within 4 cycles after the pin rises
+tag sweep                         128 cycles after that, with ``idx_ready`` at 0
+================================  ==============================================
+
+The pin passes a two-stage synchronizer, and every flop has a synchronous
+reset, because the kit's scan flops have no asynchronous one. The chip's
+reset needs no timing relation to ``gpu_clk``, but the clock must run for
+the whole pulse. Restart beats go out and return beats after a restart
+answer are taken during the tag sweep.
+
+A reset of the GWD alone
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of the GWD alone, with the cores and the tiler running, drops all
+work in flight inside the GWD. The link restart makes sure that no credit is
+lost and no stale return is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - neighbour
+     - what it sees
+     - what it must do
+   * - input assembler
+     - ``idx_ready`` at 0 through the reset and the tag sweep, and the
+       configuration back at its reset values
+     - send a configuration packet again and resume at a draw boundary
+   * - core c
+     - a restart beat on ``disp<c>``, repeated every 256 cycles until its
+       answer arrives
+     - answer as described in `Link restart`_
+   * - tiler
+     - the word offered when the reset began is withdrawn, and every draw
+       whose words had started ends without ``draw_end``
+     - accept a draw cut short in this way
+
+=================  ====================
+configuration      value after reset
+=================  ====================
+topology           0 (triangle list)
+vertex_limit       32
+prim_limit         32
+core_mask          all ones
+draw_tag           0
+=================  ====================
+
+Link restart
+~~~~~~~~~~~~
+
+After each reset the GWD holds no dispatch credit, grants no return credit
+and sends a restart beat (bit 77 set) on every dispatch link. A core that
+receives a restart beat must take it even with all its buffers full, and
+then do the following, in order:
+
+1. drop all work from before the restart beat and set its return credits
+   to 0,
+2. send one return beat with the answer bit (108) set, which needs no
+   credit, within 64 cycles of the restart beat,
+3. grant its dispatch credits, the first at the earliest in the cycle after
+   the answer,
+4. count the 8 return credits that the GWD then grants, one a cycle.
+
+The GWD ignores the core's credit pulses and return beats until the answer
+arrives, so anything that the core sent before it handled the restart is
+never counted or written. The 64-cycle answer matters because the restart
+beat is repeated every 256 cycles until the answer arrives. A repeat that
+reached a core which had already answered would make it drop its work and
+grant its credits a second time.
+
+The GWD and the cores may leave reset in any order. A restart beat that
+reaches a core still in reset is lost and repeated 256 cycles later. A core
+whose link is not up holds no credit and is never chosen for a batch, so the
+GWD works with the cores that have answered. A core that is reset alone,
+while the GWD keeps running, must be followed by a reset of the GWD,
+because only the GWD starts a restart. That reset drops the work of every
+core.
+
+The GWD does not see a reset of the tiler, so the tiler must hold
+``tile_ready`` at 0 while it is in reset, or a word is lost.
+
+Hand-off views
+--------------
+
+The Makefile will build the views below from the routed layout. None of them
+exists yet, because the design is not routed, and none has a make target
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 54 16
+
+   * - view
+     - format
+     - content
+     - status
+   * - layout
+     - GDS
+     - the routed block merged with the kit's cell layouts. The kit's macros
+       have no layout, so each of the 42 stands as an empty cell of its own
+       name.
+     - not built
+   * - abstract
+     - LEF
+     - outline, pins as in `Pins`_, and obstructions on M1 to M9
+     - not built
+   * - timing model
+     - Liberty, one per corner
+     - arcs at the pins in mode func, at SS (0.63 V, 100 C) and at FF
+       (0.77 V, 0 C)
+     - not built
+   * - netlist
+     - Verilog
+     - the routed netlist, with the scan chains and the clock tree
+     - not built
+   * - parasitics
+     - SPEF, one per corner
+     - the routed nets at SS and FF
+     - not built
+   * - constraints
+     - SDC, one per mode
+     - func and shift, with the port budgets of `Port budgets`_
+     - not built
+
+The macros have a typical timing view only, so their arcs carry a 10%
+derate in the block's constraints, and the timing models include it. The
+models are written without the port drivers that the block's own checks
+assume, so the chip times each link with its real driver. The block's
+constraints refer the port budgets to the mean clock arrival through a
+procedure of the sign-off installation, so the hand-off SDC will give those
+offsets as plain numbers, readable by any timer.
