@@ -50,4 +50,9 @@ package gwd_pkg;
   localparam int ENTRY_BITS = 34;
   localparam int ENTRY_END_OF_BATCH = 33;
 
+  // return banks and tiler vertices
+  localparam int BANKS = 8;
+  localparam int ROW_BITS = SB - 3;
+  localparam int VERTEX_BITS = 160;
+
 endpackage
