@@ -1,0 +1,14 @@
+# Mode shift, scan shift at 100 MHz (ps and fF)
+
+create_clock -name gpu_clk -period 10000 [get_ports gpu_clk]
+
+# scan_en stays 1 for the whole shift, so every flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] gwd_common.sdc]
+
+# scan chains
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
