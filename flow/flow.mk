@@ -1,0 +1,91 @@
+# Floorplan, placement and pictures on OpenROAD-flow-scripts
+#
+# Each stage reruns when the content of its inputs changes: a checksum file
+# per stage is rewritten only when the inputs differ from the last run.
+
+FLOW_WORK := $(BUILD)/flow
+FLOW_ABS := $(abspath $(FLOW_WORK))
+GWD_NETLIST ?= $(BUILD)/synth/gwd.v
+GWD_SDC ?= $(BUILD)/synth/gwd.sdc
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_RESULTS := $(FLOW_ABS)/results/asap7/gwd/base
+FLOORPLAN_DEF := $(FLOW_WORK)/gwd_floorplan.def
+PLACED_DEF := $(FLOW_WORK)/gwd_placed.def
+FLOW_PYTHON ?= python3
+
+# The platform overwrites DONT_USE_CELLS from the design config, so it is
+# given on the command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_ABS) \
+  GWD_FLOW=$(ROOT)/flow GWD_NETLIST=$(abspath $(GWD_NETLIST)) GWD_SDC=$(abspath $(GWD_SDC)) \
+  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+FLOORPLAN_INPUTS := $(GWD_NETLIST) $(GWD_SDC) flow/config.mk flow/outline.tcl flow/scan_cells.tcl \
+  flow/scan_insert.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl
+
+.PHONY: floorplan place picture check-floorplan check-floorplan-fails flow-force
+
+# checksum file of a stage: $(1) name, $(2) input files
+define flow-checksum
+$(FLOW_WORK)/$(1).sum: flow-force $(3)
+	@mkdir -p $(FLOW_WORK)
+	@test -n "$(OPENROAD_EXE)" || { echo "OPENROAD_EXE is not set (tools/tools.mk)"; exit 1; }
+	@for f in $(2); do test -f $$$$f || { echo "missing input $$$$f"; exit 1; }; done
+	@{ sha256sum $(2); echo "$(FLOW_DONT_USE)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call flow-checksum,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call flow-checksum,place,$(PLACE_INPUTS) $(FLOORPLAN_DEF),$(FLOORPLAN_DEF)))
+
+flow-write-def = ODB_FILE=$(1) DEF_FILE=$(abspath $(2)) $(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+floorplan: $(FLOORPLAN_DEF)
+
+# A new floorplan clears the later stages' results, so placement runs again
+$(FLOORPLAN_DEF): $(FLOW_WORK)/floorplan.sum
+	rm -rf $(FLOW_RESULTS) $(FLOW_ABS)/logs $(FLOW_ABS)/reports $(PLACED_DEF) $(FLOW_WORK)/place.sum
+	mkdir -p $(FLOW_RESULTS)
+	cp $(GWD_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(GWD_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(call flow-write-def,$(FLOW_RESULTS)/2_floorplan.odb,$@)
+
+place: $(PLACED_DEF)
+
+$(PLACED_DEF): $(FLOW_WORK)/place.sum
+	$(ORFS) do-place
+	$(call flow-write-def,$(FLOW_RESULTS)/3_place.odb,$@)
+
+# Pictures of the placed layout, drawn by OpenROAD from the DEF
+FLOW_PICTURES := $(FLOW_WORK)/pictures
+FLOW_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach m,fakeram_256x64 fakeram7_256x32 fakeram7_256x34 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
+
+picture: $(PLACED_DEF)
+	mkdir -p $(FLOW_PICTURES)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(abspath $(PLACED_DEF)) \
+	  PICTURE_DIR=$(abspath $(FLOW_PICTURES)) openroad -exit -no_init flow/picture.tcl \
+	  > $(FLOW_PICTURES)/picture.log 2>&1 || { tail -20 $(FLOW_PICTURES)/picture.log; exit 1; }
+	ls -l $(FLOW_PICTURES)/*.png
+
+# Floorplan and scan targets held against the layout
+FLOW_CHECK = $(FLOW_PYTHON) flow/check_floorplan.py --config flow/config.mk --lef "$(FLOW_LEFS)"
+
+check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
+	$(FLOW_CHECK) --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)
+
+check-floorplan-fails:
+	@mkdir -p $(FLOW_WORK)
+	@if $(FLOW_CHECK) --floorplan tests/cases/floorplan_bad/bad.def --placed tests/cases/floorplan_bad/bad.def \
+	    > $(FLOW_WORK)/check_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad layout"; exit 1; fi
+	@for rule in $$(cat tests/cases/floorplan_bad/expected); do \
+	  grep -q "^FAIL $$rule" $(FLOW_WORK)/check_bad.log || { echo "missed rule $$rule"; cat $(FLOW_WORK)/check_bad.log; exit 1; }; done
+	@echo "check_floorplan rejects tests/cases/floorplan_bad as expected"

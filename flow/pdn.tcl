@@ -1,0 +1,60 @@
+# Power grid: rails on M1 and M2, straps on M9 down to the rails, macros joined through M5 and M8
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_w [expr { [[$block getDieArea] xMax] / double($dbu) }]
+set core_x0 [expr { [[$block getCoreArea] xMin] / double($dbu) }]
+set core_x1 [expr { [[$block getCoreArea] xMax] / double($dbu) }]
+
+# Bump columns alternate VDD and VSS every half bump pitch, centred on the
+# die. Wide M9 straps lie under them. M8 runs parallel to the rails, so only
+# M9 can drop via stacks to them: narrow M9 straps at a thirteenth of the half
+# pitch put both nets over every row piece of 4.3 um or more, the narrowest
+# being those in the macro pin channels.
+set half_pitch [expr { $::env(GWD_BUMP_PITCH) / 2.0 }]
+set fine_step [expr { $half_pitch / 13.0 }]
+set centre [expr { $die_w / 2.0 }]
+set fine_width 0.4
+set bump_width 4.0
+
+proc first_column { step width } {
+  upvar centre centre core_x0 core_x0
+  set k [expr { int(ceil(($core_x0 + $width / 2.0 - $centre) / $step)) }]
+  return [list [expr { $centre + $k * $step }] [expr { $k % 2 == 0 ? "POWER" : "GROUND" }]]
+}
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+lassign [first_column $fine_step $fine_width] fine_x fine_net
+add_pdn_stripe -grid core -layer M9 -width $fine_width -pitch [expr { 2 * $fine_step }] \
+  -spacing [expr { $fine_step - $fine_width }] -starts_with $fine_net \
+  -offset [expr { $fine_x - $fine_width / 2.0 - $core_x0 }]
+lassign [first_column $half_pitch $bump_width] bump_x bump_net
+add_pdn_stripe -grid core -layer M9 -width $bump_width -pitch [expr { 2 * $half_pitch }] \
+  -spacing [expr { $half_pitch - $bump_width }] -starts_with $bump_net \
+  -offset [expr { $bump_x - $bump_width / 2.0 - $core_x0 }]
+
+# Via cut pitches: V6 and V7 cuts need 45 nm between them and V8 cuts 57 nm,
+# which the default arrays break. Each rail stack is one cut wide, so that it
+# blocks little of M3 to M7.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.12 0.12} -max_columns 1 -max_rows 1
+
+# Macros: M5 over each macro to its M4 supply pins, M8 across it to the M9 straps
+define_pdn_grid -name macros -macro -cells {fakeram.* fakeregfile.*} \
+  -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 2.16 -spacing 0.96 -offset 0.5
+add_pdn_stripe -grid macros -layer M8 -width 1.0 -pitch 5.4 -spacing 1.7 -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.12 0.12}
+add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.12 0.12}
+
+puts [format "pdn: M9 straps every %.3f um from x %.3f (%s), bump straps from x %.2f (%s)" \
+  $fine_step $fine_x $fine_net $bump_x $bump_net]
