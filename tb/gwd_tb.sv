@@ -1,0 +1,1293 @@
+// GWD top-level testbench
+module gwd_tb;
+
+  import gwd_tb_pkg::*;
+  import gwd_core_model_pkg::*;
+  import gwd_tiler_model_pkg::*;
+  import gwd_scoreboard_pkg::*;
+
+  localparam int GROUPS_FULL = 0;
+  localparam int GROUPS_RANDOM = 1;
+  localparam int GROUPS_ONE = 2;
+
+  localparam int CLOSE_LAST = 0;
+  localparam int CLOSE_EMPTY = 1;
+  localparam int CLOSE_CONFIG = 2;
+  localparam int CLOSE_ANY = 3;
+
+  localparam longint RUN_LIMIT = 400000;
+  localparam int STALL_LIMIT = 20000;
+
+  // ports
+  logic gpu_clk = 1'b0;
+  logic gpu_rst_n = 1'b0;
+  logic idx_valid = 1'b0;
+  logic idx_ready;
+  logic [127:0] idx_data = '0;
+  logic idx_cfg = 1'b0;
+  logic idx_last = 1'b0;
+  logic [3:0] idx_keep = '0;
+  // Per-core links are packed vectors. Verilator did not pass writes to
+  // elements of unpacked arrays on to the ports that they were connected to.
+  logic [CORES-1:0] disp_valid;
+  logic [CORES-1:0][95:0] disp_data;
+  logic [CORES-1:0] disp_credit = '0;
+  logic [CORES-1:0] ret_valid = '0;
+  logic [CORES-1:0][109:0] ret_data = '0;
+  logic [CORES-1:0] ret_credit;
+  logic tile_valid;
+  logic tile_ready = 1'b0;
+  logic [511:0] tile_data;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  gwd dut (
+    .gpu_clk       (gpu_clk),
+    .gpu_rst_n     (gpu_rst_n),
+    .idx_valid     (idx_valid),
+    .idx_ready     (idx_ready),
+    .idx_data      (idx_data),
+    .idx_cfg       (idx_cfg),
+    .idx_last      (idx_last),
+    .idx_keep      (idx_keep),
+    .disp0_valid   (disp_valid[0]),
+    .disp0_data    (disp_data[0]),
+    .disp0_credit  (disp_credit[0]),
+    .disp1_valid   (disp_valid[1]),
+    .disp1_data    (disp_data[1]),
+    .disp1_credit  (disp_credit[1]),
+    .disp2_valid   (disp_valid[2]),
+    .disp2_data    (disp_data[2]),
+    .disp2_credit  (disp_credit[2]),
+    .disp3_valid   (disp_valid[3]),
+    .disp3_data    (disp_data[3]),
+    .disp3_credit  (disp_credit[3]),
+    .disp4_valid   (disp_valid[4]),
+    .disp4_data    (disp_data[4]),
+    .disp4_credit  (disp_credit[4]),
+    .disp5_valid   (disp_valid[5]),
+    .disp5_data    (disp_data[5]),
+    .disp5_credit  (disp_credit[5]),
+    .disp6_valid   (disp_valid[6]),
+    .disp6_data    (disp_data[6]),
+    .disp6_credit  (disp_credit[6]),
+    .disp7_valid   (disp_valid[7]),
+    .disp7_data    (disp_data[7]),
+    .disp7_credit  (disp_credit[7]),
+    .ret0_valid    (ret_valid[0]),
+    .ret0_data     (ret_data[0]),
+    .ret0_credit   (ret_credit[0]),
+    .ret1_valid    (ret_valid[1]),
+    .ret1_data     (ret_data[1]),
+    .ret1_credit   (ret_credit[1]),
+    .ret2_valid    (ret_valid[2]),
+    .ret2_data     (ret_data[2]),
+    .ret2_credit   (ret_credit[2]),
+    .ret3_valid    (ret_valid[3]),
+    .ret3_data     (ret_data[3]),
+    .ret3_credit   (ret_credit[3]),
+    .ret4_valid    (ret_valid[4]),
+    .ret4_data     (ret_data[4]),
+    .ret4_credit   (ret_credit[4]),
+    .ret5_valid    (ret_valid[5]),
+    .ret5_data     (ret_data[5]),
+    .ret5_credit   (ret_credit[5]),
+    .ret6_valid    (ret_valid[6]),
+    .ret6_data     (ret_data[6]),
+    .ret6_credit   (ret_credit[6]),
+    .ret7_valid    (ret_valid[7]),
+    .ret7_data     (ret_data[7]),
+    .ret7_credit   (ret_credit[7]),
+    .tile_valid    (tile_valid),
+    .tile_ready    (tile_ready),
+    .tile_data     (tile_data),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // clock
+  real period_ns = 0.952;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.952;
+    forever begin
+      #(period_ns / 2.0);
+      gpu_clk = !gpu_clk;
+    end
+  end
+
+  // models
+  gwd_core_model cores [CORES];
+  gwd_tiler_model tiler;
+  gwd_scoreboard board;
+
+  // index source
+  class input_word;
+    bit cfg;
+    logic [127:0] data;
+    logic [3:0] keep;
+    bit last;
+  endclass
+
+  input_word source [$];
+  input_word current;
+  bit offering = 1'b0;
+  int source_gap = 0;
+  int source_idle_percent = 0;
+  int source_idle_max = 4;
+  bit input_noise = 1'b1;
+  int words_taken = 0;
+
+  logic [31:0] pending [$];
+  int draws_built = 0;
+  bit judging = 1'b0;
+
+  // sweeps seen after the first one, with the traffic that went on in them
+  bit watch_sweeps = 1'b0;
+  int sweeps = 0;
+  int low_cycles = 0;
+  int sweep_beats = 0;
+  int sweep_credits = 0;
+  int sweep_words = 0;
+
+  // One tick per falling edge. Every model sees the outputs of the edge just
+  // passed and sets the inputs for the next one.
+  function automatic void tick();
+    cycle++;
+    if (cycle >= 6)
+      judging = 1'b1;
+
+    if (judging)
+      check_reset_outputs();
+
+    drive_index();
+
+    for (int c = 0; c < CORES; c++)
+      cores[c].step(judging ? disp_valid[c] : 1'b0, disp_data[c], judging ? ret_credit[c] : 1'b0);
+
+    tiler.step(judging ? tile_valid : 1'b0, tile_data);
+    if (tiler.captured) begin
+      board.receive(tiler.captured_data, tiler.captured_offer);
+      last_progress = cycle;
+    end
+    board.check();
+    if (watch_sweeps)
+      watch_sweep();
+
+    for (int c = 0; c < CORES; c++) begin
+      disp_credit[c] = cores[c].disp_credit;
+      ret_valid[c] = cores[c].ret_valid;
+      ret_data[c] = cores[c].ret_data;
+    end
+    tile_ready = tiler.ready;
+    scan_in = 16'(random_word());
+  endfunction
+
+  function automatic void check_reset_outputs();
+    bit zero;
+    bit sweep;
+    zero = reset_acted() || (!reset_low && cycle <= reset_rise + 3);
+    sweep = reset_acted() || (!reset_low && cycle <= reset_rise + 128);
+    if (sweep && idx_ready !== 1'b0)
+      fail($sformatf("idx_ready is %b %0d cycles after the reset pin rose, must stay 0 through the tag sweep",
+                     idx_ready, cycle - reset_rise));
+    if (!zero)
+      return;
+    if (tile_valid !== 1'b0 || tile_data !== '0)
+      fail("tile_valid or tile_data not 0 in reset");
+    for (int c = 0; c < CORES; c++)
+      if (disp_valid[c] !== 1'b0 || disp_data[c] !== '0 || ret_credit[c] !== 1'b0)
+        fail($sformatf("disp%0d_valid, disp%0d_data or ret%0d_credit not 0 in reset", c, c, c));
+  endfunction
+
+  // A stretch of 128 or more cycles with idx_ready low while words wait is
+  // taken as a tag sweep. Dispatch, returns and injection must go on in it.
+  function automatic void watch_sweep();
+    if (near_reset() || cycle <= reset_rise + 140)
+      return;
+    if (idx_ready === 1'b0 && (offering || source.size() > 0)) begin
+      low_cycles++;
+      for (int c = 0; c < CORES; c++) begin
+        if (disp_valid[c] === 1'b1)
+          sweep_beats++;
+        if (ret_credit[c] === 1'b1)
+          sweep_credits++;
+      end
+      if (tiler.captured)
+        sweep_words++;
+      return;
+    end
+    if (low_cycles >= 128) begin
+      sweeps++;
+      $display("sweep %0d: %0d cycles up to cycle %0d, %0d dispatch beats, %0d return credits, %0d tiler words",
+               sweeps, low_cycles, cycle, sweep_beats, sweep_credits, sweep_words);
+      if (sweep_beats == 0 || sweep_credits == 0 || sweep_words == 0)
+        fail($sformatf("sweep ending at cycle %0d: dispatch, returns or injection stopped", cycle));
+    end
+    low_cycles = 0;
+    sweep_beats = 0;
+    sweep_credits = 0;
+    sweep_words = 0;
+  endfunction
+
+  function automatic void drive_index();
+    if (!offering && source.size() > 0 && judging) begin
+      if (source_gap > 0) begin
+        source_gap--;
+      end else begin
+        current = source.pop_front();
+        offering = 1'b1;
+      end
+    end
+
+    if (offering) begin
+      idx_valid = 1'b1;
+      idx_cfg = current.cfg;
+      idx_data = current.data;
+      idx_keep = current.keep;
+      idx_last = current.last;
+      if (idx_ready === 1'b1) begin
+        board.take(current.cfg, current.data, current.keep, current.last);
+        offering = 1'b0;
+        words_taken++;
+        last_progress = cycle;
+        source_gap = usually(100 - source_idle_percent, 0, 1, source_idle_max);
+      end else if (idx_ready !== 1'b0 && judging) begin
+        fail($sformatf("idx_ready is %b", idx_ready));
+      end
+    end else begin
+      idx_valid = 1'b0;
+      idx_data = '0;
+      idx_cfg = 1'b0;
+      idx_keep = '0;
+      idx_last = 1'b0;
+      if (input_noise) begin
+        idx_data = random_wide();
+        idx_cfg = idx_data[0];
+        idx_keep = idx_data[5:2];
+        idx_last = idx_data[7];
+      end
+    end
+  endfunction
+
+  task automatic step();
+    @(negedge gpu_clk);
+    tick();
+    if (error_count >= ERROR_LIMIT)
+      finish_run("too many errors");
+    if (cycle > RUN_LIMIT)
+      begin
+        fail($sformatf("watchdog: the run passed %0d cycles", RUN_LIMIT));
+        finish_run("watchdog");
+      end
+    if (busy() && cycle - last_progress > STALL_LIMIT)
+      begin
+        fail($sformatf("watchdog: no word taken or delivered for %0d cycles (%0d words queued, %0d expected%s)",
+                       STALL_LIMIT, source.size(), board.expected.size(),
+                       board.expected.size() > 0 ? {", next ", board.describe(board.expected[0])} : ""));
+        finish_run("watchdog");
+      end
+  endtask
+
+  task automatic run_cycles(int count);
+    repeat (count)
+      step();
+  endtask
+
+  function automatic bit cores_idle();
+    foreach (cores[c])
+      if (!cores[c].idle())
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit busy();
+    return source.size() > 0 || offering || !board.done() || !cores_idle();
+  endfunction
+
+  task automatic wait_idle(int limit);
+    longint began;
+    int quiet;
+    began = cycle;
+    quiet = 0;
+    while (quiet < 16) begin
+      step();
+      quiet = busy() ? 0 : quiet + 1;
+      if (cycle - began > limit) begin
+        fail($sformatf("the run did not drain in %0d cycles: %0d words queued, %0d tiler words expected",
+                       limit, source.size(), board.expected.size()));
+        finish_run("drain");
+      end
+    end
+  endtask
+
+  // let the source run down before queueing more
+  task automatic wait_source(int words);
+    while (source.size() > words)
+      step();
+  endtask
+
+  // reset of the GWD alone
+  task automatic pulse_reset(int length);
+    gpu_rst_n = 1'b0;
+    reset_low = 1'b1;
+    reset_fall = cycle;
+    reset_count++;
+    board.reset_fall();
+    run_cycles(length);
+    gpu_rst_n = 1'b1;
+    reset_low = 1'b0;
+    reset_rise = cycle;
+    clear_slots();
+    board.reset_rise();
+  endtask
+
+  task automatic finish_run(string reason);
+    if (reason == "") begin
+      repeat (200)
+        step();
+      board.check();
+      board.final_check();
+      foreach (cores[c])
+        cores[c].final_check();
+    end
+    report();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL run %s: %0d errors%s", run_name, error_count,
+               reason == "" ? "" : {", stopped: ", reason});
+      $error("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function automatic void report();
+    int beats;
+    beats = 0;
+    foreach (cores[c]) begin
+      $display("core %0d: %0d batches, %0d vertices, %0d beats, %0d vertices in the core, %0d return credits, %0d dispatch credits",
+               c, cores[c].batches_taken, cores[c].vertices_taken, cores[c].beats_taken,
+               cores[c].outstanding(), cores[c].return_credits, cores[c].granted - cores[c].received);
+      beats += cores[c].beats_taken;
+    end
+    $display("run %s: %0d cycles, %0d index words, %0d tiler words (%0d primitives), %0d draws",
+             run_name, cycle, words_taken, board.words_matched, board.prims_matched,
+             board.draws_ended);
+    $display("draw ends: %0d exact with a no_prim word, %0d either form (%0d split)",
+             board.exact_no_prim_ends, board.either_ends, board.either_split);
+    $display("FIGURE cycles %0d", cycle);
+  endfunction
+
+  // stimulus
+  function automatic logic [7:0] next_field();
+    draws_built++;
+    return draws_built[7:0];
+  endfunction
+
+  function automatic void send_config(int topology, int vertex_limit, int prim_limit,
+                                      logic [7:0] core_mask, logic [7:0] tag);
+    input_word word;
+    word = new();
+    word.cfg = 1'b1;
+    word.data = random_wide();
+    word.data[1:0] = topology[1:0];
+    word.data[13:8] = vertex_limit[5:0];
+    word.data[21:16] = prim_limit[5:0];
+    word.data[31:24] = core_mask;
+    word.data[39:32] = tag;
+    word.keep = 4'(random_word());
+    word.last = random_word() % 2 == 1;
+    source.push_back(word);
+  endfunction
+
+  function automatic void send_group(logic [31:0] lanes [4], int count, bit last);
+    input_word word;
+    word = new();
+    word.cfg = 1'b0;
+    word.data = random_wide();
+    word.keep = 4'(random_word());
+    for (int l = 0; l < count; l++) begin
+      word.data[32 * l +: 32] = lanes[l];
+      word.keep[l] = 1'b1;
+    end
+    if (count < 4)
+      word.keep[count] = 1'b0;
+    word.last = last;
+    source.push_back(word);
+  endfunction
+
+  function automatic void send_raw(logic [127:0] data, logic [3:0] keep, bit last);
+    input_word word;
+    word = new();
+    word.cfg = 1'b0;
+    word.data = data;
+    word.keep = keep;
+    word.last = last;
+    source.push_back(word);
+  endfunction
+
+  // Cut the pending indices into groups and close the draw. CLOSE_CONFIG
+  // leaves the draw open for the next configuration packet to end.
+  function automatic void send_draw(int grouping, int close);
+    logic [31:0] lanes [4];
+    int count;
+    int size;
+    int position;
+
+    if (close == CLOSE_ANY)
+      close = random_range(CLOSE_LAST, CLOSE_EMPTY);
+    position = 0;
+    while (position < pending.size()) begin
+      case (grouping)
+        GROUPS_FULL: size = 4;
+        GROUPS_ONE: size = 1;
+        default: size = usually(15, 0, 1, 4);
+      endcase
+      count = 0;
+      for (int l = 0; l < size && position < pending.size(); l++) begin
+        lanes[l] = pending[position];
+        position++;
+        count++;
+      end
+      for (int l = count; l < 4; l++)
+        lanes[l] = random_word();
+      send_group(lanes, count, close == CLOSE_LAST && position == pending.size());
+    end
+    if (close == CLOSE_EMPTY || (close == CLOSE_LAST && pending.size() == 0))
+      send_group(lanes, 0, 1'b1);
+    pending.delete();
+  endfunction
+
+  function automatic logic [31:0] make_index(logic [7:0] field, int local_index);
+    return {field, local_index[23:0]};
+  endfunction
+
+  function automatic void add_sequence(logic [7:0] field, int first, int count);
+    for (int i = 0; i < count; i++)
+      pending.push_back(make_index(field, first + i));
+  endfunction
+
+  // indexed triangle list over a grid, two triangles a quad, row by row
+  function automatic void add_mesh(logic [7:0] field, int columns, int rows);
+    int v00;
+    int v01;
+    int v10;
+    int v11;
+    for (int r = 0; r < rows; r++)
+      for (int c = 0; c < columns; c++) begin
+        v00 = r * (columns + 1) + c;
+        v01 = v00 + 1;
+        v10 = v00 + columns + 1;
+        v11 = v10 + 1;
+        pending.push_back(make_index(field, v00));
+        pending.push_back(make_index(field, v10));
+        pending.push_back(make_index(field, v01));
+        pending.push_back(make_index(field, v01));
+        pending.push_back(make_index(field, v10));
+        pending.push_back(make_index(field, v11));
+      end
+  endfunction
+
+  // random picks from a pool of distinct tag sets
+  function automatic void add_pool(logic [7:0] field, int pool, int count);
+    for (int i = 0; i < count; i++)
+      pending.push_back(make_index(field, random_range(0, pool - 1)));
+  endfunction
+
+  function automatic void set_cores(int latency_min, int latency_max, int accept_max);
+    foreach (cores[c]) begin
+      cores[c].latency_min = latency_min;
+      cores[c].latency_max = latency_max;
+      cores[c].accept_min = 1;
+      cores[c].accept_max = accept_max;
+      cores[c].return_percent = 100;
+    end
+  endfunction
+
+  function automatic void set_tiler(int mode, int percent);
+    tiler.mode = mode;
+    tiler.percent = percent;
+  endfunction
+
+  // Reset from time 0. Credit counts of the cores take effect here, at the
+  // first link restart.
+  task automatic start(int length);
+    gpu_rst_n = 1'b0;
+    reset_low = 1'b1;
+    reset_fall = 0;
+    reset_count = 1;
+    run_cycles(length);
+    gpu_rst_n = 1'b1;
+    reset_low = 1'b0;
+    reset_rise = cycle;
+  endtask
+
+  // runs
+
+  // Throughput is taken over the steady part of the stream: from the 512th
+  // primitive to the 512th before the last, as primitives per cycle between
+  // the edges that took them.
+  task automatic run_workload();
+    logic [7:0] field;
+    int first;
+    int last;
+    real rate;
+
+    set_cores(40, 120, 3);
+    set_tiler(READY_ALWAYS, 100);
+    input_noise = 1'b0;
+    board.record_cycles = 1'b1;
+    start(8);
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 32, 8'hff, 8'h5a);
+    add_mesh(field, 96, 24);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+    wait_idle(60000);
+
+    first = 511;
+    last = board.prim_cycles.size() - 513;
+    if (last <= first) begin
+      fail($sformatf("workload: only %0d primitives, too few for the steady window",
+                     board.prim_cycles.size()));
+      return;
+    end
+    rate = real'(last - first) / real'(board.prim_cycles[last] - board.prim_cycles[first]);
+    $display("workload window: primitives %0d to %0d, cycles %0d to %0d", first + 1, last + 1,
+             board.prim_cycles[first], board.prim_cycles[last]);
+    $display("FIGURE tiler_prims_per_cycle %.3f", rate);
+  endtask
+
+  // Probes are timed from the edge that samples the last beat 1 of the
+  // probe's vertices to the edge after which its tiler word is offered.
+  task automatic latency_probe(int core, bit one_bank, inout int worst);
+    logic [7:0] field;
+    logic [31:0] vertex [17];
+    logic [31:0] probe [3];
+    int words_before;
+    int latency;
+    int quiet;
+    longint began;
+
+    field = next_field();
+    for (int i = 0; i < 17; i++)
+      vertex[i] = make_index(field, 16 + i);
+    hold_index.delete();
+    probe_index.delete();
+    cores[core].probe_slot.delete();
+    probe_last_beat1 = -1;
+    hold_release = 1'b0;
+
+    send_config(TOPOLOGY_LIST, 32, 32, 8'd1 << core, field);
+    if (one_bank) begin
+      // Vertices 0, 8 and 16 of one batch share bank 0. Only vertex 16 is
+      // held, so the primitives before the probe leave before it is ready.
+      for (int i = 0; i < 16; i++)
+        pending.push_back(vertex[i]);
+      pending.push_back(vertex[1]);
+      pending.push_back(vertex[2]);
+      probe[0] = vertex[0];
+      probe[1] = vertex[8];
+      probe[2] = vertex[16];
+      hold_index[vertex[16]] = 1'b1;
+    end else begin
+      probe[0] = vertex[0];
+      probe[1] = vertex[1];
+      probe[2] = vertex[2];
+      foreach (probe[i])
+        hold_index[probe[i]] = 1'b1;
+    end
+    foreach (probe[i]) begin
+      pending.push_back(probe[i]);
+      probe_index[probe[i]] = 1'b1;
+    end
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+
+    // wait until only the probe is left, then give the system time to settle
+    began = cycle;
+    quiet = 0;
+    while (quiet < 40) begin
+      step();
+      if (source.size() == 0 && !offering && board.expected.size() == 1 &&
+          board.received.size() == 0 && cores[core].held.size() == hold_index.size() &&
+          cores[core].outstanding() == hold_index.size())
+        quiet++;
+      else
+        quiet = 0;
+      if (cycle - began > 5000) begin
+        fail($sformatf("latency probe on core %0d never settled", core));
+        return;
+      end
+    end
+
+    words_before = board.words_matched;
+    hold_release = 1'b1;
+    began = cycle;
+    while (board.words_matched == words_before) begin
+      step();
+      if (cycle - began > 1000) begin
+        fail($sformatf("latency probe on core %0d: no tiler word", core));
+        hold_release = 1'b0;
+        return;
+      end
+    end
+    hold_release = 1'b0;
+    hold_index.delete();
+
+    latency = int'(board.last_offer - probe_last_beat1);
+    $display("probe core %0d %s: slots %h %h %h, return to tiler %0d cycles", core,
+             one_bank ? "one bank" : "three banks", cores[core].probe_slot[probe[0]],
+             cores[core].probe_slot[probe[1]], cores[core].probe_slot[probe[2]], latency);
+    if (one_bank) begin
+      logic [10:0] s0;
+      logic [10:0] s1;
+      logic [10:0] s2;
+      s0 = cores[core].probe_slot[probe[0]];
+      s1 = cores[core].probe_slot[probe[1]];
+      s2 = cores[core].probe_slot[probe[2]];
+      if (s0[10:5] != s1[10:5] || s0[10:5] != s2[10:5] || s0[4:0] != 0 || s1[4:0] != 8 ||
+          s2[4:0] != 16)
+        fail($sformatf("one-bank probe on core %0d got slots %h %h %h, not vertices 0, 8, 16 of one batch",
+                       core, s0, s1, s2));
+    end
+    if (latency > worst)
+      worst = latency;
+    probe_index.delete();
+  endtask
+
+  task automatic run_latency();
+    int worst;
+    worst = 0;
+    set_cores(20, 30, 2);
+    set_tiler(READY_ALWAYS, 100);
+    input_noise = 1'b0;
+    start(8);
+    run_cycles(200);
+    for (int c = 0; c < CORES; c++)
+      latency_probe(c, 1'b0, worst);
+    latency_probe(0, 1'b1, worst);
+    latency_probe(3, 1'b1, worst);
+    latency_probe(4, 1'b1, worst);
+    latency_probe(7, 1'b1, worst);
+    wait_idle(5000);
+    $display("FIGURE return_to_tiler_cycles %0d", worst);
+  endtask
+
+  task automatic run_strips();
+    logic [7:0] field;
+    set_cores(40, 200, 3);
+    set_tiler(READY_RANDOM, 80);
+    start(8);
+
+    field = next_field();
+    send_config(TOPOLOGY_STRIP, 32, 32, 8'hff, 8'h01);
+    add_sequence(field, 0, 600);
+    send_draw(GROUPS_RANDOM, CLOSE_LAST);
+
+    field = next_field();
+    send_config(TOPOLOGY_STRIP, 32, 1, 8'hff, 8'h02);
+    add_sequence(field, 0, 300);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+
+    // longer than the window of 64 batches of 32 primitives
+    field = next_field();
+    send_config(TOPOLOGY_FAN, 32, 32, 8'hff, 8'h03);
+    add_sequence(field, 0, 2502);
+    send_draw(GROUPS_FULL, CLOSE_EMPTY);
+    wait_source(8);
+
+    field = next_field();
+    send_config(TOPOLOGY_FAN, 32, 1, 8'hff, 8'h04);
+    add_sequence(field, 0, 200);
+    send_draw(GROUPS_RANDOM, CLOSE_LAST);
+
+    field = next_field();
+    send_config(TOPOLOGY_STRIP, 5, 3, 8'hff, 8'h05);
+    add_sequence(field, 0, 150);
+    send_draw(GROUPS_RANDOM, CLOSE_ANY);
+
+    field = next_field();
+    send_config(TOPOLOGY_FAN, 3, 2, 8'hff, 8'h06);
+    add_sequence(field, 0, 120);
+    send_draw(GROUPS_RANDOM, CLOSE_ANY);
+
+    // a strip over a ring of 40 vertices, so that hits reach back many batches
+    field = next_field();
+    send_config(TOPOLOGY_STRIP, 32, 32, 8'hff, 8'h07);
+    for (int k = 0; k < 400; k++)
+      pending.push_back(make_index(field, k % 40));
+    send_draw(GROUPS_RANDOM, CLOSE_LAST);
+
+    field = next_field();
+    send_config(TOPOLOGY_FAN, 32, 7, 8'hff, 8'h08);
+    for (int k = 0; k < 300; k++)
+      pending.push_back(make_index(field, k == 0 ? 0 : 1 + (k % 37)));
+    send_draw(GROUPS_RANDOM, CLOSE_LAST);
+    wait_idle(40000);
+  endtask
+
+  // primitive-limit cuts at every lane position, and small vertex limits
+  task automatic run_cuts();
+    logic [7:0] field;
+    logic [31:0] lanes [4];
+    set_cores(30, 90, 3);
+    set_tiler(READY_RANDOM, 90);
+    start(8);
+
+    for (int limit = 1; limit <= 4; limit++) begin
+      for (int shift = 0; shift < 4; shift++) begin
+        field = next_field();
+        send_config(TOPOLOGY_LIST, 32, limit, 8'hff, 8'(16 * limit + shift));
+        // a lead group of `shift` indices moves every cut by one lane
+        for (int l = 0; l < shift; l++)
+          lanes[l] = make_index(field, l);
+        if (shift > 0)
+          send_group(lanes, shift, 1'b0);
+        add_sequence(field, shift, 3 * limit * 4 + 3 * limit + 2 - shift);
+        send_draw(GROUPS_FULL, CLOSE_LAST);
+      end
+      field = next_field();
+      send_config(TOPOLOGY_LIST, 32, limit, 8'hff, 8'(16 * limit + 5));
+      add_pool(field, 20, 90);
+      send_draw(GROUPS_RANDOM, CLOSE_ANY);
+
+      field = next_field();
+      send_config(TOPOLOGY_STRIP, 32, limit, 8'hff, 8'(16 * limit + 6));
+      add_sequence(field, 0, 61);
+      send_draw(GROUPS_RANDOM, CLOSE_ANY);
+
+      field = next_field();
+      send_config(TOPOLOGY_FAN, 32, limit, 8'hff, 8'(16 * limit + 7));
+      add_sequence(field, 0, 59);
+      send_draw(GROUPS_RANDOM, CLOSE_ANY);
+      wait_source(16);
+    end
+
+    for (int limit = 1; limit <= 3; limit++) begin
+      field = next_field();
+      send_config(TOPOLOGY_LIST, limit, 32, 8'hff, 8'(144 + limit));
+      add_sequence(field, 0, 61);
+      send_draw(GROUPS_RANDOM, CLOSE_ANY);
+
+      field = next_field();
+      send_config(TOPOLOGY_LIST, limit, 32, 8'hff, 8'(160 + limit));
+      add_pool(field, 12, 80);
+      send_draw(GROUPS_RANDOM, CLOSE_ANY);
+
+      field = next_field();
+      send_config(TOPOLOGY_STRIP, limit, 32, 8'hff, 8'(176 + limit));
+      add_sequence(field, 0, 50);
+      send_draw(GROUPS_RANDOM, CLOSE_ANY);
+
+      field = next_field();
+      send_config(TOPOLOGY_FAN, limit, 32, 8'hff, 8'(192 + limit));
+      add_sequence(field, 0, 50);
+      send_draw(GROUPS_RANDOM, CLOSE_ANY);
+      wait_source(16);
+    end
+
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 1, 1, 8'hff, 8'hd1);
+    add_pool(field, 9, 70);
+    send_draw(GROUPS_RANDOM, CLOSE_LAST);
+
+    field = next_field();
+    send_config(TOPOLOGY_STRIP, 1, 1, 8'hff, 8'hd2);
+    add_sequence(field, 0, 80);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+    wait_idle(40000);
+  endtask
+
+  task automatic run_config();
+    logic [7:0] field;
+    logic [31:0] lanes [4];
+    int shape;
+    int vertex_limit;
+    int prim_limit;
+    logic [7:0] core_mask;
+    set_cores(30, 100, 3);
+    set_tiler(READY_RANDOM, 85);
+    start(8);
+
+    // topology changes, with limit codes that mean 32 and topology 3 as a list
+    for (int i = 0; i < 8; i++) begin
+      field = next_field();
+      send_config(i % 4, i == 1 ? 0 : (i == 2 ? 33 : (i == 5 ? 63 : 32)), i == 3 ? 0 : 40 + i,
+                  8'hff, 8'(i));
+      add_sequence(field, 0, 20 + 7 * i);
+      send_draw(GROUPS_RANDOM, i % 3 == 0 ? CLOSE_CONFIG : CLOSE_ANY);
+    end
+
+    // masks: west half, an empty mask that keeps it, one core, all
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 8, 8'h0f, 8'h20);
+    add_mesh(field, 12, 3);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+    field = next_field();
+    send_config(TOPOLOGY_STRIP, 32, 8, 8'h00, 8'h21);
+    add_sequence(field, 0, 120);
+    send_draw(GROUPS_RANDOM, CLOSE_LAST);
+    field = next_field();
+    send_config(TOPOLOGY_FAN, 32, 8, 8'h80, 8'h22);
+    add_sequence(field, 0, 90);
+    send_draw(GROUPS_RANDOM, CLOSE_LAST);
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 32, 8'hff, 8'h23);
+    add_mesh(field, 10, 2);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+    wait_idle(20000);
+
+    // every core busy with slow work, then all but core 0 disabled
+    set_cores(300, 500, 3);
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 16, 8'hff, 8'h24);
+    add_mesh(field, 24, 4);
+    send_draw(GROUPS_FULL, CLOSE_CONFIG);
+    wait_source(20);
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 16, 8'h01, 8'h25);
+    add_mesh(field, 8, 2);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 16, 8'h00, 8'h26);
+    add_sequence(field, 0, 30);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+    wait_idle(20000);
+    set_cores(30, 100, 3);
+
+    // every keep pattern, with lanes beyond the first 0 set at random
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 32, 8'hff, 8'h30);
+    for (int pattern = 0; pattern < 16; pattern++) begin
+      logic [127:0] data;
+      data = random_wide();
+      for (int l = 0; l < 4; l++)
+        data[32 * l +: 32] = make_index(field, 4 * pattern + l);
+      send_raw(data, 4'(pattern), 1'b0);
+    end
+    send_raw(random_wide(), 4'b0000, 1'b1);
+    field = next_field();
+    send_config(TOPOLOGY_STRIP, 32, 32, 8'hff, 8'h31);
+    for (int pattern = 15; pattern >= 0; pattern--) begin
+      logic [127:0] data;
+      data = random_wide();
+      for (int l = 0; l < 4; l++)
+        data[32 * l +: 32] = make_index(field, 4 * pattern + l);
+      send_raw(data, 4'(pattern), pattern == 0);
+    end
+
+    // empty draws and draws of one or two indices
+    send_config(TOPOLOGY_LIST, 32, 32, 8'hff, 8'h40);
+    send_raw(random_wide(), 4'b0000, 1'b1);
+    send_raw(random_wide(), 4'b1110, 1'b1);
+    send_config(TOPOLOGY_STRIP, 32, 32, 8'h00, 8'h41);
+    send_config(TOPOLOGY_FAN, 32, 32, 8'h00, 8'h42);
+    send_raw(random_wide(), 4'b0000, 1'b0);
+    send_raw(random_wide(), 4'b1010, 1'b0);
+    send_config(TOPOLOGY_LIST, 32, 32, 8'h00, 8'h43);
+    for (int n = 1; n <= 2; n++)
+      for (int topology = 0; topology < 3; topology++) begin
+        field = next_field();
+        send_config(topology, 32, 32, 8'h00, 8'(68 + 4 * n + topology));
+        add_sequence(field, 0, n);
+        send_draw(GROUPS_ONE, (n + topology) % 3 == 0 ? CLOSE_CONFIG : CLOSE_ANY);
+      end
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 32, 8'h00, 8'h50);
+    lanes[0] = make_index(field, 1);
+    lanes[1] = make_index(field, 2);
+    lanes[2] = random_word();
+    lanes[3] = random_word();
+    send_group(lanes, 1, 1'b0);
+    send_group(lanes, 0, 1'b0);
+    send_group(lanes, 2, 1'b1);
+
+    // draws that end on the packet that follows them
+    for (int i = 0; i < 6; i++) begin
+      field = next_field();
+      shape = random_range(0, 3);
+      vertex_limit = random_range(0, 40);
+      prim_limit = random_range(0, 40);
+      core_mask = 8'(random_word());
+      send_config(shape, vertex_limit, prim_limit, core_mask, 8'(96 + i));
+      add_sequence(field, 0, random_range(0, 12));
+      send_draw(GROUPS_RANDOM, CLOSE_CONFIG);
+    end
+    send_config(TOPOLOGY_LIST, 32, 32, 8'hff, 8'h70);
+    wait_idle(20000);
+  endtask
+
+  task automatic run_backpressure();
+    logic [7:0] field;
+    set_cores(40, 120, 3);
+    cores[0].credits = 1;
+    cores[7].credits = 255;
+
+    // random and bursty tile_ready
+    set_tiler(READY_RANDOM, 50);
+    start(8);
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 32, 8'hff, 8'h01);
+    add_mesh(field, 24, 6);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+    field = next_field();
+    send_config(TOPOLOGY_STRIP, 32, 32, 8'hff, 8'h02);
+    add_sequence(field, 0, 300);
+    send_draw(GROUPS_RANDOM, CLOSE_LAST);
+    wait_source(0);
+    tiler.mode = READY_BURSTS;
+    tiler.burst_on_max = 30;
+    tiler.burst_off_max = 60;
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 32, 8'hff, 8'h03);
+    add_mesh(field, 24, 6);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+    wait_idle(30000);
+
+    // core 0 has a single credit, core 1 is slow
+    set_tiler(READY_ALWAYS, 100);
+    cores[1].latency_min = 600;
+    cores[1].latency_max = 900;
+    cores[1].accept_min = 20;
+    cores[1].accept_max = 40;
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 32, 8'hff, 8'h04);
+    add_mesh(field, 48, 6);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 32, 8'h03, 8'h05);
+    add_mesh(field, 16, 4);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+    wait_idle(30000);
+
+    // The cores are slow enough to hold every batch of the window.
+    set_cores(2500, 3000, 2);
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 2, 8'hff, 8'h06);
+    add_sequence(field, 0, 480);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+    wait_idle(40000);
+
+    // the tiler stops long enough to fill the window from its end
+    set_cores(40, 120, 3);
+    set_tiler(READY_NEVER, 0);
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 4, 8'hff, 8'h07);
+    add_mesh(field, 48, 4);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+    run_cycles(2500);
+    set_tiler(READY_ALWAYS, 100);
+    wait_idle(30000);
+  endtask
+
+  // repeated indices within and across groups and draws
+  task automatic run_reuse();
+    logic [7:0] field;
+    logic [31:0] lanes [4];
+    logic [31:0] used [$];
+    int fresh;
+    bit coin;
+    set_cores(30, 150, 3);
+    set_tiler(READY_RANDOM, 90);
+    start(8);
+
+    // three new vertices, then groups that repeat them while the first group
+    // is still allocating
+    for (int round = 0; round < 24; round++) begin
+      field = next_field();
+      send_config(round % 3, 32, round % 5 == 0 ? 2 : 32, 8'hff, 8'(round));
+      fresh = 0;
+      used.delete();
+      for (int g = 0; g < 12; g++) begin
+        int kind;
+        kind = random_range(0, 3);
+        for (int l = 0; l < 4; l++) begin
+          coin = chance(50);
+          if (kind == 0 || used.size() == 0 || (kind == 1 && l < 3) ||
+              (kind == 2 && coin && l != 0)) begin
+            lanes[l] = make_index(field, fresh);
+            fresh++;
+          end else if (kind == 3 && l > 0 && coin) begin
+            lanes[l] = lanes[random_range(0, l - 1)];
+          end else begin
+            lanes[l] = used[random_range(used.size() > 6 ? used.size() - 6 : 0, used.size() - 1)];
+          end
+        end
+        for (int l = 0; l < 4; l++)
+          used.push_back(lanes[l]);
+        send_group(lanes, 4, g == 11);
+      end
+    end
+
+    // A draw comes back with the same indices after 70 draws in other tag
+    // sets have reused its slots, so a hit across draws would bring wrong
+    // positions.
+    for (int round = 0; round < 2; round++) begin
+      logic [7:0] repeated;
+      repeated = next_field();
+      for (int again = 0; again < 2; again++) begin
+        send_config(TOPOLOGY_LIST, 32, 32, 8'hff, 8'(128 + round));
+        for (int k = 0; k < 90; k++)
+          pending.push_back(make_index(repeated, (k * 7 + again) % 30));
+        send_draw(GROUPS_RANDOM, CLOSE_LAST);
+        if (again == 0)
+          for (int i = 0; i < 70; i++) begin
+            field = next_field();
+            add_sequence(field, 64 + (2 * i) % 64, 2);
+            send_draw(GROUPS_FULL, CLOSE_LAST);
+          end
+        wait_source(8);
+      end
+    end
+
+    // indices that share tag sets, so entries are evicted
+    for (int round = 0; round < 4; round++) begin
+      field = next_field();
+      send_config(round % 3, 32, 32, 8'hff, 8'(144 + round));
+      for (int k = 0; k < 120; k++)
+        begin
+          int high;
+          high = random_range(0, 5);
+          pending.push_back(make_index(field, 128 * high + random_range(0, 3)));
+        end
+      send_draw(GROUPS_RANDOM, CLOSE_LAST);
+    end
+    wait_idle(30000);
+  endtask
+
+  task automatic run_reset();
+    logic [7:0] field;
+    set_cores(40, 160, 3);
+    set_tiler(READY_RANDOM, 80);
+    cores[3].stale_traffic = 1'b1;
+    cores[6].stale_traffic = 1'b1;
+    cores[1].extra_answer_at = 300;
+    start(4);
+
+    // traffic, then a reset of the minimum length in the middle of it
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 32, 8'hff, 8'h01);
+    add_mesh(field, 48, 12);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+    run_cycles(600);
+    if (source.size() == 0)
+      fail("reset run: the source ran dry before the first reset");
+
+    // core 5 stays in reset for 600 cycles after the GWD leaves reset
+    cores[5].go_offline(RUN_LIMIT);
+    pulse_reset(4);
+    cores[5].offline_until = reset_rise + 4 + 600;
+
+    // Only core 3 is enabled, with two credits that it frees slowly, so a
+    // counted stale credit pulse would lead to a beat without a credit.
+    cores[3].credits = 2;
+    cores[3].accept_min = 30;
+    cores[3].accept_max = 40;
+    source.delete();
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 32, 8'h08, 8'h02);
+    add_mesh(field, 8, 4);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+    wait_idle(30000);
+    cores[3].accept_min = 1;
+    cores[3].accept_max = 3;
+
+    // a longer reset while the tiler is stalling, then one inside the tag sweep
+    tiler.mode = READY_BURSTS;
+    field = next_field();
+    send_config(TOPOLOGY_STRIP, 32, 32, 8'hff, 8'h03);
+    add_sequence(field, 0, 1200);
+    send_draw(GROUPS_RANDOM, CLOSE_LAST);
+    run_cycles(700);
+    pulse_reset(9);
+    run_cycles(60);
+    pulse_reset(4);
+    field = next_field();
+    send_config(TOPOLOGY_FAN, 32, 32, 8'hff, 8'h04);
+    add_sequence(field, 0, 400);
+    send_draw(GROUPS_RANDOM, CLOSE_LAST);
+    run_cycles(300);
+    pulse_reset(5);
+    field = next_field();
+    add_mesh(field, 20, 4);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+    wait_idle(30000);
+  endtask
+
+  task automatic run_review();
+    logic [7:0] field;
+    set_cores(30, 90, 3);
+    set_tiler(READY_RANDOM, 90);
+    start(8);
+
+    // 97 indices from 31 vertices in distinct tag sets: the last batch holds
+    // index 96 alone and no primitive
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 32, 8'hff, 8'h11);
+    add_pool(field, 31, 97);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 32, 8'hff, 8'h12);
+    add_pool(field, 31, 96);
+    send_draw(GROUPS_FULL, CLOSE_EMPTY);
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 32, 8'hff, 8'h13);
+    add_pool(field, 31, 98);
+    send_draw(GROUPS_RANDOM, CLOSE_LAST);
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 16, 8'hff, 8'h14);
+    add_pool(field, 31, 97);
+    send_draw(GROUPS_RANDOM, CLOSE_LAST);
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 32, 8'hff, 8'h15);
+    add_sequence(field, 0, 97);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+    wait_idle(20000);
+
+    // Draw B reopens draw A's batch after 63 draws that hold no primitive.
+    for (int round = 0; round < 2; round++) begin
+      field = next_field();
+      send_config(TOPOLOGY_LIST, 32, 32, 8'hff, 8'(160 + round));
+      add_sequence(field, 100, 3);
+      send_draw(GROUPS_FULL, CLOSE_LAST);
+      for (int i = 0; i < 63; i++) begin
+        field = next_field();
+        add_sequence(field, 200 + 2 * i, 2);
+        send_draw(GROUPS_FULL, CLOSE_LAST);
+      end
+      field = next_field();
+      send_config(TOPOLOGY_LIST, 32, 32, 8'hff, 8'(176 + round));
+      add_sequence(field, 400, 3);
+      send_draw(GROUPS_FULL, CLOSE_LAST);
+      wait_idle(20000);
+    end
+  endtask
+
+  task automatic run_random(int draws);
+    logic [7:0] field;
+    int topology;
+    int vertex_limit;
+    int prim_limit;
+    logic [7:0] core_mask;
+    int grouping;
+    int mode;
+    int length;
+    int kind;
+    set_cores(30, 200, 4);
+    foreach (cores[c])
+      cores[c].credits = usually(80, random_range(4, 40), 1, 3);
+    source_idle_percent = 10;
+    start(8);
+
+    for (int d = 0; d < draws; d++) begin
+      if (d % 20 == 0) begin
+        mode = random_range(READY_ALWAYS, READY_BURSTS);
+        set_tiler(mode, random_range(30, 100));
+        foreach (cores[c]) begin
+          cores[c].latency_min = random_range(20, 100);
+          cores[c].latency_max = cores[c].latency_min + random_range(0, 300);
+          cores[c].accept_max = random_range(1, 10);
+          cores[c].return_percent = random_range(40, 100);
+        end
+      end
+      if (chance(70)) begin
+        topology = random_range(0, 3);
+        vertex_limit = usually(70, 32, 0, 63);
+        prim_limit = usually(60, 32, 0, 40);
+        core_mask = 8'(usually(70, 255, 0, 255));
+        send_config(topology, vertex_limit, prim_limit, core_mask, 8'(random_word()));
+      end
+      field = next_field();
+      length = usually(90, random_range(3, 200), 0, 3);
+      kind = random_range(0, 3);
+      for (int k = 0; k < length; k++)
+        case (kind)
+          0: pending.push_back(make_index(field, k));
+          1: pending.push_back(make_index(field, random_range(0, 40)));
+          2: pending.push_back(make_index(field, random_range(0, 600)));
+          default: pending.push_back(make_index(field, k / 3 + random_range(0, 8)));
+        endcase
+      grouping = random_range(GROUPS_FULL, GROUPS_RANDOM);
+      send_draw(grouping, random_range(CLOSE_LAST, CLOSE_CONFIG));
+      wait_source(40);
+    end
+    send_config(TOPOLOGY_LIST, 32, 32, 8'hff, 8'h00);
+    wait_idle(40000);
+  endtask
+
+  // Run for a bench that shortens the batch serial. Twenty draws on their own
+  // tag sets follow every sweep in the same order, so a tag left over from
+  // before a wrap would meet its old serial again and bring back a slot that
+  // has since been reused. Every draw shares one draw field and one tag.
+  task automatic run_wrap();
+    logic [7:0] field;
+    int seen;
+    set_cores(150, 250, 3);
+    set_tiler(READY_RANDOM, 90);
+    start(8);
+    field = next_field();
+    watch_sweeps = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      seen = sweeps;
+      for (int set = 0; set < 20; set++) begin
+        send_config(set % 3, 32, 32, 8'hff, 8'h5e);
+        for (int k = 0; k < 12; k++)
+          pending.push_back(make_index(field, 4 * set + k % 4));
+        send_draw(GROUPS_FULL, CLOSE_LAST);
+        wait_source(8);
+      end
+      while (sweeps == seen) begin
+        send_config(TOPOLOGY_STRIP, 32, 32, 8'hff, 8'h5e);
+        add_sequence(field, 80 + random_range(0, 40), 8);
+        send_draw(GROUPS_FULL, CLOSE_LAST);
+        wait_source(8);
+        if (cycle > 60000) begin
+          fail("no serial wrap sweep seen");
+          return;
+        end
+      end
+    end
+    wait_idle(20000);
+    watch_sweeps = 1'b0;
+    if (sweeps < 3)
+      fail($sformatf("%0d wrap sweeps seen, expected 3", sweeps));
+  endtask
+
+  initial begin
+    string test;
+    int unsigned seed;
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    run_name = $sformatf("%s seed %0d", test, seed);
+    clear_slots();
+
+    for (int c = 0; c < CORES; c++)
+      cores[c] = new(c);
+    tiler = new();
+    board = new();
+
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "strips": run_strips();
+      "cuts": run_cuts();
+      "config": run_config();
+      "backpressure": run_backpressure();
+      "reuse": run_reuse();
+      "reset": run_reset();
+      "review": run_review();
+      "random": run_random(120);
+      "wrap": run_wrap();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run("");
+  end
+
+endmodule
