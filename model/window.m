@@ -1,11 +1,11 @@
 -- Reorder window of the GWD at the message level
 
 const
-  WINDOW: 4;
-  REUSE: 1;
+  WINDOW: 5;
+  REUSE: 2;
   FREE_DISTANCE: REUSE + 1;
   VERTS: 2;
-  CORES: 2;
+  CORES: 1;
   CORE_BUFFERS: 1;
   RETURN_FIFO: 1;
   CORE_WORK: 2;
