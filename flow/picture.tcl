@@ -11,9 +11,9 @@ set plain {}
 foreach control {Nets/Power Nets/Ground} {
   lappend plain -display_option [list $control false]
 }
-save_image -resolution 0.1 {*}$plain $out/placed.png
+save_image -width 1400 {*}$plain $out/placed.png
 save_image -width 480 {*}$plain $out/placed_small.png
 
 # RUDY wire-density estimate over the placed cells
-save_image -resolution 0.1 {*}$plain \
+save_image -width 1400 {*}$plain \
   -display_option [list "Heat Maps/Estimated Congestion (RUDY)" true] $out/congestion_rudy.png
