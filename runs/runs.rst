@@ -1,0 +1,18 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at the slow
+corner (SS) in mode func, in ps, before any clock tree (ideal clocks). Area
+is the placed design area of cells, taps and macros.
+
+==========================  ===================  =========  ========  =======  ========  =====  ==========  ====================================
+run                         stage reached        WNS (ps)   TNS (ps)  hold     overflow  DRC    area (um2)  record
+==========================  ===================  =========  ========  =======  ========  =====  ==========  ====================================
+first synthesis             synthesis            -128 (a)   n/a       n/a      n/a       n/a    30,632 (b)  2026-12-23-first-synthesis.rst
+first placement             detailed placement   -16.4      -63.4     not run  not run   not    33,545      2026-12-23-first-placement.rst
+                                                                                         run
+first bench                 RTL bench            n/a        n/a       n/a      n/a       n/a    n/a         2026-12-23-first-bench.rst
+==========================  ===================  =========  ========  =======  ========  =====  ==========  ====================================
+
+(a) Synthesis's own estimate of the layout; with ideal wires it reports
+-357.6 ps. (b) Cell area alone, without macros and taps.
