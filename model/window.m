@@ -271,7 +271,7 @@ end;
 
 -- Draws are strips, vertex limit VERTS and primitive limit 1. A strip
 -- reaches furthest back, because each of its lookups can end a primitive and
--- so close a batch. A list reaches less. A fan reaches no further than a
+-- so close a batch. A list reaches no further. A fan reaches no further than a
 -- strip, because its centre is looked up again in every group and no
 -- primitive ends on lane 0.
 procedure add_vertex(s: slot_t);
