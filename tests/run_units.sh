@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Unit benches against tb/pending: an unlisted failure fails, and so does a listed
+# Unit benches against signoff/pending: an unlisted failure fails, and so does a listed
 # bench that passes, because its row must then be removed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-pending=tb/pending
+pending=signoff/pending
 failures=0
 
 for bench in return inject wrap; do
