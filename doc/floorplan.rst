@@ -89,8 +89,8 @@ to be crossed by fine straps of both nets (see `Power grid`_).
 item                   width     reason
 =====================  ========  ====================================================
 edge strip             15.12 um  the link pin registers and the trunks of one side
-bank pin channel       4.32 um   the pin wires of two position macros only, kept
-                                 narrow so that the spine is wide enough
+bank pin channel       10.8 um   the pin wires of two position macros and room for
+                                 the hold buffers that the macro inputs need
 small pin channel      6.48 um   tag, staging, attribute and queue pairs
 index gap              16.2 um   the input and reuse logic between lanes 1 and 2,
                                  and again between lane 3 and staging
@@ -130,6 +130,14 @@ and the stations (about 320 um2). With 10.8 um bank channels the spine would
 be 57 um wide and about 92% full. Each micrometre taken from the four bank
 channels of a row widens it by 4 um, and at 4.32 um it is 82.8 um wide and
 about 63% full.
+
+The region table above was drawn for 4.32 um bank channels. The layout
+scripts use 10.8 um, because each fakeram input needs about five hold
+buffers beside its pins, and the first placement (Phuket-GWD runs, first
+placement) put the spine at x = 106.4 to 165.4 um, 59 um wide. That placement
+reached 63.5% overall with no hot spot in the spine on the congestion
+estimate, so we keep 10.8 um and read the spine's coordinates from the
+scripts rather than from the table.
 
 =========================  ============  ==========================  =======
 region                     area (um2)    cells (um2, estimate)       density
