@@ -27,8 +27,6 @@ module gwd_tb;
   logic idx_cfg = 1'b0;
   logic idx_last = 1'b0;
   logic [3:0] idx_keep = '0;
-  // Per-core links are packed vectors. Verilator did not pass writes to
-  // elements of unpacked arrays on to the ports that they were connected to.
   logic [CORES-1:0] disp_valid;
   logic [CORES-1:0][95:0] disp_data;
   logic [CORES-1:0] disp_credit = '0;
@@ -273,9 +271,17 @@ module gwd_tb;
     end
   endfunction
 
-  task automatic step();
-    @(negedge gpu_clk);
+  // The tick runs in a process of its own, so that Verilator sees the port writes as made at the
+  // falling edge. Made inside step, they never reached logic that reads the ports through a net.
+  event ticked;
+
+  always @(negedge gpu_clk) begin
     tick();
+    -> ticked;
+  end
+
+  task automatic step();
+    @(ticked);
     if (error_count >= ERROR_LIMIT)
       finish_run("too many errors");
     if (cycle > RUN_LIMIT)
