@@ -89,6 +89,8 @@ variant reuse.m reuse_repeat_unchecked 's/^  REPEAT_LIVE_CHECK: true;/  REPEAT_L
 check reuse_repeat_unchecked "hit on a slot beyond the reuse distance"
 variant reuse.m reuse_live_at_group 's/^  LIVE_AT_LANE: true;/  LIVE_AT_LANE: false;/'
 check reuse_live_at_group "hit on a slot beyond the reuse distance"
+variant reuse.m reuse_any_match 's/^  BYPASS_BY_WAY: true;/  BYPASS_BY_WAY: false;/'
+check reuse_any_match "hit on an entry that a newer allocation has replaced"
 variant reuse.m reuse_short_margin 's/^  WRAP_MARGIN: 12;/  WRAP_MARGIN: 8;/'
 check reuse_short_margin "serial wrapped before its sweep"
 

@@ -16,6 +16,7 @@ const
   REREAD_HELD_GROUP: true;
   REPEAT_LIVE_CHECK: true;
   LIVE_AT_LANE: true;
+  BYPASS_BY_WAY: true;
 
 type
   set_t: scalarset(2);
@@ -218,6 +219,8 @@ var repeat: boolean;
 var hit: boolean;
 var e: entry_t;
 var reference: serial_t;
+var view: table_t;
+var kept: entry_t;
 begin
   x := l2.index[l];
   found := false;
@@ -240,14 +243,19 @@ begin
       endif;
     endif;
   endfor;
-  if !found then
+  if !found & BYPASS_BY_WAY then
+    view := l2.snap;
+    write_ways(view, written);
+    write_ways(view, l3);
+    match_table(view, x, found, e);
+  elsif !found then
     match_allocs(l3, x, found, e);
-  endif;
-  if !found then
-    match_allocs(written, x, found, e);
-  endif;
-  if !found then
-    match_table(l2.snap, x, found, e);
+    if !found then
+      match_allocs(written, x, found, e);
+    endif;
+    if !found then
+      match_table(l2.snap, x, found, e);
+    endif;
   endif;
 
   hit := false;
@@ -262,6 +270,12 @@ begin
   if hit then
     assert e.index = x "hit on a slot of another index";
     assert truly_live(e, serial, wrap) "hit on a slot beyond the reuse distance";
+    if !repeat then
+      undefine kept;
+      found := false;
+      match_table(shadow, x, found, kept);
+      assert found & kept = e "hit on an entry that a newer allocation has replaced";
+    endif;
   else
     -- A miss while a live slot of the index exists is lost reuse, which the
     -- plan's bypass is meant to rule out, so it counts as an error.

@@ -1,0 +1,292 @@
+Models
+======
+
+The reorder window and the reuse lookup are checked in two Murphi models
+before their RTL is written, and a Python model gives the tiler stream that
+the testbench expects. ``make model`` runs ``model/check_models.sh``, which
+translates each Murphi model with rumur, compiles it with
+``cc -O2 -mcx16 -lpthread`` and runs it for at most 300 s. The script also
+runs each model once with one of its rules taken out, and that run must stop
+on the error the rule prevents. Any other error, a time-out or a missing tool
+fails the script.
+
+=============================  ======================  =========  ======
+run                            result                  states     time
+=============================  ======================  =========  ======
+window                         no error                6,309,523  13 s
+window, two cores              no error                13,599,950 57 s
+reuse                          no error                102,796    76 s
+=============================  ======================  =========  ======
+
+The times were taken with four threads. Both models are far from the sizes
+of the block, so what they show is that no small case breaks the rules. They
+do not show the latencies or the rates.
+
+Window model
+------------
+
+``model/window.m`` holds the batch ring, the slots with their ready bits and
+bank data, the primitive entries, the lookup with its batch cuts, the
+dispatcher, retire and free, the injector with its reuse of the previous
+primitive's fetched slots, and one core per link with its dispatch buffer
+and its work. Every message is a Murphi rule: allocate, hit, dispatch beat,
+return beats 0 and 1 in any order between vertices, ready, release, retire,
+free, reset, restart beat, restart answer and the credit pulses of both
+links. A message that its receiver does not expect in its state is an error.
+
+It runs with a window of 5 batches, ``REUSE_BATCHES`` = 2 (so a free
+distance of 3), 2 slots a batch, primitive limit 1, one core with one
+dispatch buffer and two vertices of work, 1 return credit and one GWD reset
+after the first. A second run takes two cores, a window of 4 and
+``REUSE_BATCHES`` = 1, because two cores at the larger window did not finish
+within 300 s.
+
+The model checks:
+
+- ownership: a beat is only written into a live slot whose vertex is
+  outstanding and of the same allocation, a batch is never freed while an
+  unreleased primitive points into it or while one of its vertices is
+  outstanding, and an allocation never finds the slot owned;
+- data: each of the three vertices that the tiler gets, whether read from
+  the banks or reused from the previous primitive, belongs to the allocation
+  that the primitive was built with;
+- order: words reach the tiler in batch order, a new draw only follows
+  ``draw_end``, and no word of a draw follows its ``draw_end``;
+- credits: a core never gets a dispatch beat without a free buffer, the GWD
+  never counts more dispatch credits than the core has buffers, and a core
+  never holds more return credits than the GWD has buffers;
+- deadlock: every state has a move that changes it (rumur's default check).
+
+The model leaves out the bank arbitration, the port FIFO depth beyond one
+beat, the fetch window of eight primitives and the read-ahead head check, the
+staging macros, the least-loaded choice, the enabled-core mask and all
+timing. Draws are strips, which reach furthest back. Hits are only taken
+from the batch ``REUSE_BATCHES`` - 1 behind the open batch. After a reset,
+lookups wait until every link is up, because before that they touch nothing
+that a link message reads.
+
+Reuse model
+-----------
+
+``model/reuse.m`` is cycle-accurate from L0 to L3. It has two tag sets of two
+ways, three lanes, the read of the tag macros at the edge that ends L1, the
+L3 write at the same edge (a read at that edge returns the old entry), the
+bypass of the allocations of the last two compare cycles (merged into the
+macro data by set and way, see Decisions), the second L2 cycle for a group
+with more than two new vertices, the repeated tag read of a group held in
+L1, the newer-serial rule for a double match, both batch cuts (vertex limit
+4, primitive limit 3, list or strip), the jump of the serial at a new draw,
+and the drain and sweep at a serial wrap with a 4-bit serial.
+The only stalls are the second L2 cycle and the drain.
+
+The model checks:
+
+- a hit is on an entry of the same index whose batch is less than
+  ``REUSE_BATCHES`` behind the batch of the lane that takes it;
+- a hit other than a repeat within the group is on an entry that the table
+  still holds once every allocation made so far is written;
+- an index is never allocated while a live entry for it exists in that
+  table;
+- no batch holds more new vertices or primitives than its limits;
+- the serial never wraps before its sweep;
+- deadlock.
+
+The second check is an error and not lost reuse. The lookup sees the table
+plus the bypass, which together hold every allocation, so a miss on a live
+entry means a cycle that the bypass does not cover. Evictions by the way rule
+are not counted, because the check looks at the table after the same
+evictions.
+
+The model picks a group's indices when the group reaches L2, because no
+step before L2 reads them. The L1 read samples every set, so the read
+address does not matter either. It empties a tag entry once it is no longer
+live, because the serial only grows between sweeps and a dead entry then
+acts like an empty way. It leaves out the window, the staging writes, fans
+and partial groups.
+
+Decisions
+---------
+
+These are rules that the RTL must follow. The plan did not fix them, or fixed
+them in a form that a model found wrong.
+
+- Both cuts are made as soon as a lane brings the batch to its vertex limit
+  or its primitive limit, and the next lane goes to a new batch.
+- The end of a draw goes with the batch that holds the draw's last lookup,
+  also when that lookup closed the batch at a limit. Only when a draw ends
+  with no lookup after the last cut (an empty group with ``idx_last``, a
+  configuration packet or a draw of no index) does an empty batch carry the
+  end, which gives the ``no_prim`` word.
+- The first batch of a new draw takes the serial of the draw's last batch
+  plus ``REUSE_BATCHES``.
+- Each lane's live check uses the serial of the lane's own batch, after the
+  cuts of the earlier lanes of its group.
+- A lane that repeats an earlier lane's index takes that lane's slot only if
+  the slot is live for the lane's own batch. Otherwise it allocates.
+- Every lane is classified in the first L2 cycle of its group. The second
+  cycle only sends out the allocations past the second.
+- The bypass is merged into the macro data by set and way. For each way of
+  the lane's set, L2 takes the newest of the previous cycle's allocation to
+  that set and way, the one from two cycles back, and the macro data, and
+  only then compares. A lookup then sees exactly the table that the earlier
+  allocations leave, and its result does not depend on bubbles in the
+  pipeline.
+- The GWD sends its first restart beat after the tag sweep that follows
+  reset, and drops every answer, beat and credit pulse from a core until that
+  beat's answer arrives.
+- The answer path from ``ret<c>_data`` and the path from ``disp<c>_credit``
+  reach the credit counter with the same latency, so the counter sees every
+  pulse that the core sent before the answer as dropped and every pulse after
+  it as counted.
+- The injector forgets the previous primitive's fetched slots whenever it
+  passes a batch with no primitive, and ``WINDOW_BATCHES`` must be at least
+  ``REUSE_BATCHES`` + 3.
+
+Findings
+--------
+
+Each case below but the last is a failing run of a model without the rule,
+and each must be repeated by a bench test.
+
+**Restart answer from before a second reset.** The GWD leaves reset and
+sends its restart beat. It is reset again before the answer arrives, leaves
+reset and sends another restart beat. The answer to the first beat then
+arrives and is taken as the answer, the link comes up, and the GWD counts the
+core's credit pulses. The core then takes the second restart beat, drops the
+work that the GWD has sent since, answers again (ignored, the link is up) and
+grants its credits a second time, so the GWD counts twice the core's buffers
+(the model stops on "dispatch credit beyond the core's buffers"). The plan
+and the interface let the restart beat go out in the first cycle after reset,
+so this is a fault of both. Holding the first restart beat until the end of
+the 128-cycle sweep fixes it. The answer to a restart beat sent just before
+the reset is back within 64 cycles plus the two link latencies, well before
+the sweep ends, and is dropped. The interface's Reset and Link
+restart sections must say so. Bench test: reset the GWD alone with the cores
+running, release it, and reset it again for the minimum length between its
+first restart beat and the answer. No core may get more beats than its
+buffers, and the traffic after the second restart must complete.
+
+**Previous primitive's slots across a window wrap.** With a window of
+``REUSE_BATCHES`` + 2 the previous primitive can point into the batch that its
+own batch's retirement frees, and that batch opens again as the very next
+batch. A strip in which every lookup ends a primitive makes this happen with
+no batch of no primitive in between, so the forget rule does not apply and the
+injector gives the tiler the old vertex. At ``WINDOW_BATCHES`` of
+``REUSE_BATCHES`` + 3 or more, at least one batch with no primitive lies
+between, and the rule is enough. With 16 to 64 batches and
+``REUSE_BATCHES`` = 8 this holds. The package must check it. Bench test for the
+rule itself: a primitive, then single-index draws until the batch of one of
+its slots has opened again, then a primitive that uses the new vertex of that
+slot in the same pointer position. The model finds this case as soon as the
+rule is taken out.
+
+**Repeated lane past a cut.** A strip group (B, B, B) at primitive limit 3,
+looked up when the open batch is one serial after B's entry: lane 0 hits B at
+distance 1, lane 1 ends the batch on its third primitive, and lane 2 falls in
+the next batch. Taking lane 0's slot there reaches distance 2, which is
+``REUSE_BATCHES`` and beyond the reach that the free distance allows. A live
+check against the serial of the group's first lane instead of each lane's own
+fails on the same group through the tag table. Bench test: a strip of
+repeated indices at primitive limit 1 to 3 where a hit at distance 7 is
+followed by cuts within its group, with ``tile_ready`` held low until the
+referenced batch has been freed and opened again. The tiler must still get
+the right positions.
+
+**Held group without its second read.** A group in L1 behind a group that
+takes two L2 cycles, whose read is not repeated, misses the allocation that
+the group before the long one made in the other set, and allocates that index
+a second time. This repeats the plan's own review case and confirms the
+repeated read. Bench test: a group of three new vertices, followed by a group
+that repeats an index that the group before the long one allocated in
+another tag set.
+
+**Bypass by any match.** Comparing the lane's index against the bypass
+entries regardless of their set and way, as the plan words it, lets a group
+hit an entry that a newer allocation has already replaced in the table. A
+group that arrives one cycle later, after a bubble, misses the same entry.
+Reuse is then timing-dependent, and so are the vertex cuts and the places
+of ``no_prim`` words at the tiler. Bench test: allocate x, then allocate an
+index of the same set as the first allocation of the next group, then look up
+x in the next group and again after a one-cycle bubble. Both runs must give
+the same tiler stream.
+
+**Free distance.** Freeing batch b when batch b + ``REUSE_BATCHES`` retires
+frees a batch that a strip primitive still points into. The free distance of
+``REUSE_BATCHES`` + 1 holds.
+
+**Wrap margin.** With the model's sizes the serial wraps before the sweep at
+a margin of 8 and not at 10. The margin must cover the serial advance of the
+group in L2 and of the groups in L1 and L0 and the one taken in the same cycle
+as the drain starts, each at most one serial a lane plus ``REUSE_BATCHES`` at
+a draw end. For the block that is 4 groups of at most 4 + 8 serials, 48, well
+within the margin of 256.
+
+**Vertex cut before a new vertex.** The specification places the vertex cut
+before a new vertex that would exceed ``vertex_limit``. In a fan that lets
+three cuts fall between the centre's lookup in lane 0 and lane 3: a centre
+that hits 7 batches back in a full open batch, followed by three new
+vertices at vertex limit 1, gives a primitive in batch n + 3 that points into
+batch n - 7, one beyond the free distance. With the cut made as soon as a
+batch reaches its limit, a hit in lane 0 leaves no cut behind it, and the
+bound of the specification holds. This case comes from checking the
+specification against the cut rule of the models. Neither Murphi model has
+fans.
+
+Reference model
+---------------
+
+``model/gwd_model.py`` reads index words (one ``idx_cfg idx_last idx_keep
+idx_data`` a line, in hex) and gives the tiler words, one a line: the three
+indices, ``prim_num``, ``draw_tag``, ``no_prim`` and ``draw_end``. The bench
+turns indices into positions itself. It follows the decisions above: eager
+cuts, the tag table of 128 sets and two ways written by allocation order,
+the live check per lane, the repeat rule and the fan repacking. A fan's
+first group is its first four indices, and every later group is the centre
+and the next three, which the input stage collects across the words of the
+input assembler.
+
+======================================  ===============================================
+command                                 use
+======================================  ===============================================
+``gwd_model.py stream WORDS``           expected tiler words
+``gwd_model.py check WORDS SEEN``       compares seen tiler words, exit 1 on a mismatch
+``gwd_model.py mesh``                   grid mesh as index words
+``gwd_model.py perf``                   throughput estimate on a grid mesh
+======================================  ===============================================
+
+The estimate times each group and batch in stream order against the limits
+of the pipeline: one group a cycle in the lookup and two for a group of more
+than two new vertices, one new vertex a cycle through staging with 16
+batches of it ahead of dispatch, the core whose return link frees first,
+two return beats a vertex after the round trip (``--round-trip``, 100 cycles
+by default), the ready latency of 6, one primitive a cycle into the tiler,
+and the window (``--window``). With 64 rows of quads and a round trip of 100
+it gives:
+
+==========  ==================  ===========  =====================
+row length  new vertices/prim   prims/cycle  with older-way writes
+==========  ==================  ===========  =====================
+32          0.524               1.000        1.000
+96          0.513               1.000        1.000
+160         1.006               0.994        0.994
+256         1.746               0.573        0.996
+==========  ==================  ===========  =====================
+
+Rows of up to about 110 quads keep their reuse. Past that, staging holds
+the block near one primitive a cycle, as the specification says. Row lengths
+of 128, 256 and 512 quads fall far below, because the row stride then maps
+the shared vertices of neighbouring columns to the same set, and the way
+rule (first allocation of a cycle into way 0) overwrites a live entry while
+the other way holds a dead one. Writing the new tag into the way whose entry
+is empty or older, with a second allocation to the same set in one group
+taking the other way, removes the loss (last column, ``--replace-oldest``).
+This is a finding against the throughput target, and the stream model keeps
+the plan's rule until it is changed.
+
+The reference model is exact except near a serial wrap. It clears the tags
+after the group that brings the open serial to the threshold, while the
+block still hits in the groups that it has taken when its drain starts. How
+many those are depends on the timing at the input, so a cut, and with it a
+``no_prim`` word, can move within a few groups of a wrap. The tests in
+``model/test_gwd_model.py`` run in under a second with pytest. One of them
+feeds the ``check`` command a wrong stream and requires it to fail.
