@@ -17,13 +17,16 @@ PYTHON ?= python3
 -include tools/sim.mk
 -include flow/flow.mk
 
-.PHONY: test test-bench test-units model lock early signoff
+.PHONY: test test-model test-bench test-units model lock early signoff
 
 # project test command
-test: test-bench test-units check-floorplan-fails
+test: test-model test-bench test-units check-floorplan-fails
 
 test-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/test
+
+test-model:
+	$(PYTHON) -m pytest -q model
 
 test-units:
 	bash tests/run_units.sh

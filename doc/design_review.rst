@@ -155,6 +155,50 @@ to S5 come from a second review of the fixed plan.
      - The injector forgets the previous primitive's fetched slots whenever
        it passes a batch that holds no primitive.
      - unit bench inject, run test=draw_end
+   * - M1
+     - The GWD is reset twice in quick succession. The answer to the
+       restart beat sent after the first reset arrives after the second
+       and is taken for the new answer, so the core later drops work and
+       grants its credits twice.
+     - serious
+     - The first restart beat goes out only after the 128-cycle sweep, and
+       every answer before it is dropped. Open: the RTL and the interface
+       still send restart beats during the sweep.
+     - Murphi window model (variant without the rule fails)
+   * - M2
+     - With WINDOW_BATCHES of REUSE_BATCHES + 2, the forget rule of S5 is
+       not enough and the tiler gets an old vertex.
+     - minor
+     - WINDOW_BATCHES must be at least REUSE_BATCHES + 3, which the range
+       of 16 to 64 keeps. Open: the package does not check it.
+     - Murphi window model (window too small fails)
+   * - M3
+     - Across a cut inside a group, a lane that repeats an earlier lane's
+       index takes a slot one batch beyond the free distance.
+     - serious
+     - Each lane checks liveness against its own batch's serial, and a
+       repeat takes the earlier slot only if it is live for that batch.
+       Open: not yet checked against the RTL.
+     - Murphi reuse model (variant without the rule fails)
+   * - M4
+     - The bypass of the last two allocations can hit an entry that a
+       newer allocation has already replaced, so where cuts fall depends
+       on pipeline bubbles.
+     - minor
+     - The bypass is merged into the read data by set and way before the
+       compare. Open: not yet checked against the RTL.
+     - Murphi reuse model
+   * - M5
+     - On meshes with rows of 128 quads or more, the second allocation of a
+       cycle always replaces way 1 and overwrites live entries, and
+       throughput falls to about 0.57 in the reference model.
+     - serious
+     - Write the new entry into the empty or older way. Open: the bench
+       measures 0.85 against 0.9.
+     - run test=workload
+
+Rows M1 to M5 come from the model checks and the reference model, after
+the plan was fixed.
 
 Two points were noted without being counted as faults. An empty core mask
 now keeps the previous mask. The kit's Verilog models of the macros OR each

@@ -12,6 +12,7 @@ first synthesis             synthesis            -128 (a)   n/a       n/a      n
 first placement             detailed placement   -16.4      -63.4     not run  not run   not    33,545      2026-12-23-first-placement.rst
                                                                                          run
 first bench                 RTL bench            n/a        n/a       n/a      n/a       n/a    n/a         2026-12-23-first-bench.rst
+second bench                RTL bench            n/a        n/a       n/a      n/a       n/a    n/a         2026-12-23-second-bench.rst
 ==========================  ===================  =========  ========  =======  ========  =====  ==========  ====================================
 
 (a) Synthesis's own estimate of the layout; with ideal wires it reports
