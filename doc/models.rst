@@ -10,13 +10,13 @@ runs each model once with one of its rules taken out, and that run must stop
 on the error the rule prevents. Any other error, a time-out or a missing tool
 fails the script.
 
-=============================  ======================  =========  ======
-run                            result                  states     time
-=============================  ======================  =========  ======
-window                         no error                6,309,523  13 s
-window, two cores              no error                13,599,950 57 s
-reuse                          no error                102,796    76 s
-=============================  ======================  =========  ======
+=============================  ======================  ==========  ======
+run                            result                  states      time
+=============================  ======================  ==========  ======
+window                         no error                6,309,523   13 s
+window, two cores              no error                13,599,950  57 s
+reuse                          no error                102,796     76 s
+=============================  ======================  ==========  ======
 
 The times were taken with four threads. Both models are far from the sizes
 of the block, so what they show is that no small case breaks the rules. They
