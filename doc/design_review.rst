@@ -193,9 +193,9 @@ to S5 come from a second review of the fixed plan.
        cycle always replaces way 1 and overwrites live entries, and
        throughput falls to about 0.57 in the reference model.
      - serious
-     - Write the new entry into the empty or older way. Open: the bench
-       measures 0.85 against 0.9.
-     - run test=workload
+     - Write the new entry into the empty or older way. Open: not in the
+       RTL. The bench mesh has rows of 96 quads and does not show it.
+     - reference model (perf on rows of 256 quads)
 
 Rows M1 to M5 come from the model checks and the reference model, after
 the plan was fixed.

@@ -28,7 +28,9 @@ runs passing                   11             10
 
 The wrap run needs a serial wrap, which at the full 16-bit serial takes more
 draws than its watchdog allows; only the unit bench shortens the serial.
-The throughput miss is open. The reference model gives 0.99 on this mesh
-when a new tag entry replaces the empty or older way, against the plan's
-rule of way 0 for the first allocation and way 1 for the second, which
-overwrites live entries on long rows.
+The throughput miss is open. The workload mesh has rows of 96 quads, where
+the reference model keeps full reuse with either tag way rule. A trial
+change of the lookup that writes the empty or older way gave the same 2,425
+new vertices for 4,608 primitives and the same 0.85, so it was reverted.
+In both runs cores 6 and 7 received one batch each while cores 0 to 5 took
+19 to 27, which points at the dispatcher's choice of core.
