@@ -1129,6 +1129,15 @@ module gwd_tb;
     set_tiler(READY_RANDOM, 90);
     start(8);
 
+    // The first batch after reset is batch 0, so the first primitive holds
+    // slot 0. The cut after it leaves the last index alone, and a no_prim
+    // word follows that primitive at once.
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 1, 8'hff, 8'h10);
+    add_sequence(field, 0, 4);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+    wait_idle(2000);
+
     // 97 indices from 31 vertices in distinct tag sets: the last batch holds
     // index 96 alone and no primitive
     field = next_field();
@@ -1152,6 +1161,27 @@ module gwd_tb;
     add_sequence(field, 0, 97);
     send_draw(GROUPS_FULL, CLOSE_LAST);
     wait_idle(20000);
+
+    // empty draws right behind one-triangle draws
+    for (int round = 0; round < 4; round++) begin
+      field = next_field();
+      send_config(TOPOLOGY_LIST, 32, 32, 8'hff, 8'(176 + round));
+      add_sequence(field, 0, 3);
+      send_draw(GROUPS_FULL, CLOSE_LAST);
+      send_draw(GROUPS_FULL, CLOSE_LAST);
+    end
+    wait_idle(2000);
+
+    // no_prim words straight behind a stream of primitives
+    set_tiler(READY_ALWAYS, 100);
+    for (int round = 0; round < 16; round++) begin
+      field = next_field();
+      send_config(TOPOLOGY_LIST, 32, round % 4 == 3 ? 16 : 32, 8'hff, 8'(192 + round));
+      add_pool(field, 31, 97 + round % 2);
+      send_draw(GROUPS_FULL, CLOSE_LAST);
+    end
+    wait_idle(20000);
+    set_tiler(READY_RANDOM, 90);
 
     // Draw B reopens draw A's batch after 63 draws that hold no primitive.
     for (int round = 0; round < 2; round++) begin
