@@ -584,8 +584,8 @@ module gwd_inject
       logic take_reuse;
       logic take_arrival;
       logic take_fetched;
-      take_reuse = head.reuse[j];
-      take_arrival = arriving[queue_head][j];
+      take_reuse = head.reuse[j] && !head.no_prim;
+      take_arrival = arriving[queue_head][j] && !head.no_prim;
       take_fetched = !head.reuse[j] && !arriving[queue_head][j] && !head.no_prim;
       word[VERTEX_BITS * j +: VERTEX_BITS] = ({VERTEX_BITS{take_reuse}} & tile_data[VERTEX_BITS * head.source[j] +: VERTEX_BITS])
                                            | ({VERTEX_BITS{take_arrival}} & arrival_data[j])
