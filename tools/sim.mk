@@ -21,9 +21,11 @@ UNIT_RETURN_FILES := $(UNIT_COMMON_FILES) \
   tb/gwd_return_tb.sv
 
 UNIT_INJECT_FILES := $(UNIT_COMMON_FILES) \
+  rtl/gwd_return.sv \
   rtl/gwd_bank.sv \
   rtl/gwd_primq.sv \
   rtl/gwd_inject.sv \
+  tb/gwd_tb_pkg.sv \
   tb/gwd_inject_tb.sv
 
 # the whole GWD under the top bench's models, with the serial shortened
@@ -38,15 +40,16 @@ UNIT_WRAP_FILES := rtl/gwd_pkg.sv \
   tb/gwd_tb.sv \
   tb/gwd_wrap_tb.sv
 
-# A bench passes when the simulator exits 0 and the log ends its run with UNIT PASS.
+# A bench passes when the simulator exits 0 and the log has its pass line (UNIT PASS, or
+# BENCH PASS from the top bench that the wrap bench runs).
 define run_unit
 	@mkdir -p $(SIM_DIR)/$(1)
 	@printf '%s\n' $(SIM_FLAGS) $(3) > $(SIM_DIR)/$(1)/files.f
 	@status=0; \
 	timeout 60 $(POPPY) sim -f $(SIM_DIR)/$(1)/files.f --top $(2) --seed $(SIM_SEED) $(4) \
 	  --cache $(SIM_DIR)/cache > $(SIM_DIR)/$(1)/sim.log 2>&1 || status=$$?; \
-	grep -E '^unit |^UNIT ' $(SIM_DIR)/$(1)/sim.log; \
-	if [ $$status -ne 0 ] || ! grep -q '^UNIT PASS' $(SIM_DIR)/$(1)/sim.log; then \
+	grep -E '^unit |^UNIT |^sweep |^BENCH ' $(SIM_DIR)/$(1)/sim.log; \
+	if [ $$status -ne 0 ] || ! grep -qE '^(UNIT|BENCH) PASS' $(SIM_DIR)/$(1)/sim.log; then \
 	  echo "$(1): failed (exit $$status), see $(SIM_DIR)/$(1)/sim.log"; exit 1; fi
 endef
 
