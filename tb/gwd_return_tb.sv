@@ -26,7 +26,7 @@ module gwd_return_tb;
   logic [BB-1:0] chk_batch [BANKS] = '{default: '0};
   logic [3:0] chk_ready [BANKS];
   logic [2:0] hc_ready [BANKS];
-  logic rd_done [BANKS];
+  logic rd_stall [BANKS];
   logic [VERTEX_BITS-1:0] rd_data [BANKS];
 
   gwd_return u_return (
@@ -64,7 +64,7 @@ module gwd_return_tb;
       .hc_ready     (hc_ready[b]),
       .rd_valid     (1'b0),
       .rd_row       ('0),
-      .rd_done      (rd_done[b]),
+      .rd_stall     (rd_stall[b]),
       .rd_data      (rd_data[b])
     );
   end
