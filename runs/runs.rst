@@ -17,3 +17,8 @@ second bench                RTL bench            n/a        n/a       n/a      n
 
 (a) Synthesis's own estimate of the layout; with ideal wires it reports
 -357.6 ps. (b) Cell area alone, without macros and taps.
+
+The unit benches (``make test-units``) measured 5 cycles from a return port
+to the ready bit (limit 6) and 3 cycles from a ready primitive to the tiler
+port (limit 5); the injector bench still fails on other checks
+(signoff/pending).
