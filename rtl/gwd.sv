@@ -378,6 +378,7 @@ module gwd
     .rst          (rst),
     .scan_en      (scan_en),
     .core_mask    (core_mask),
+    .lookup_hold  (hold),
     .beat_valid   (beat_valid),
     .beat_index0  (beat_index0),
     .beat_index1  (beat_index1),

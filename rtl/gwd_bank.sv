@@ -1,8 +1,8 @@
 // One vertex bank: two position macros, one attribute macro and the ready bits of its 256 rows.
 // The bank takes one return beat a cycle from the port FIFO heads that address it, in a rotating
 // order, and writes it from its channel register in the next cycle. Beat 1 also sets the row's
-// ready bit. The injector reads all three macros at one row from a read register that yields to
-// writes, and the read data goes straight back to the injector.
+// ready bit. The injector reads all three macros at one row from a read register, ahead of a
+// waiting write, and the read data goes straight back to the injector.
 module gwd_bank
   import gwd_pkg::*;
 (
@@ -43,13 +43,15 @@ module gwd_bank
   logic             masked_any;
   logic             wr_any;
 
+  logic write_wait;
+
   assign masked_request = wr_request & priority_mask;
   assign masked_any = masked_request != '0;
   assign wr_any = wr_request != '0;
 
   always_comb begin
     logic found;
-    found = 1'b0;
+    found = write_wait;
     wr_grant = '0;
     for (int p = 0; p < CORES; p++) begin
       if (!found && (masked_any ? masked_request[p] : wr_request[p])) begin
@@ -62,7 +64,7 @@ module gwd_bank
   always_ff @(posedge clk) begin
     if (rst_q) begin
       priority_mask <= '1;
-    end else if (wr_any) begin
+    end else if (wr_any && !write_wait) begin
       for (int p = 0; p < CORES; p++) begin
         priority_mask[p] <= 1'b0;
         for (int q = 0; q < p; q++) begin
@@ -97,7 +99,7 @@ module gwd_bank
 
   gwd_clock_gate u_command_gate (
     .clk         (clk),
-    .enable      (wr_any || rst_q),
+    .enable      ((wr_any && !write_wait) || rst_q),
     .test_enable (scan_en),
     .gclk        (command_clk)
   );
@@ -112,15 +114,29 @@ module gwd_bank
     if (rst_q) begin
       wr_valid <= 1'b0;
     end else begin
-      wr_valid <= wr_any;
+      wr_valid <= write_wait || wr_any;
     end
   end
 
-  // read register; a read that meets a write stays and tries again
+  // read register
+  // A read wins the macros over a write, because the injector needs about one read a cycle and
+  // every lost read cycle costs a tiler word. The write then waits in its command register, and
+  // the arbiter grants nothing new. A write that has waited once goes first in the next cycle,
+  // and a read that meets it keeps its register (rd_stall) and goes in the cycle after.
   logic                read_valid;
   logic [ROW_BITS-1:0] read_row;
+  logic                write_waited;
 
-  assign rd_stall = read_valid && wr_valid;
+  assign rd_stall = read_valid && wr_valid && write_waited;
+  assign write_wait = read_valid && wr_valid && !write_waited;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      write_waited <= 1'b0;
+    end else begin
+      write_waited <= write_wait;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -136,16 +152,18 @@ module gwd_bank
     end
   end
 
-  // macro ports, writes before reads
+  // macro ports
+  logic       write_go;
   logic       write_low;
   logic       write_high;
   logic       read_go;
   logic [7:0] address;
 
-  assign write_low = wr_valid && !wr_beat;
-  assign write_high = wr_valid && wr_beat;
-  assign read_go = read_valid && !wr_valid;
-  assign address = 8'(wr_valid ? wr_row : read_row);
+  assign write_go = wr_valid && !write_wait;
+  assign write_low = write_go && !wr_beat;
+  assign write_high = write_go && wr_beat;
+  assign read_go = read_valid && !rd_stall;
+  assign address = 8'(write_go ? wr_row : read_row);
 
   gwd_sram_256x64 u_pos_lo (
     .clk   (clk),

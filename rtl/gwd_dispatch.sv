@@ -3,8 +3,8 @@
 // and every later beat of that batch follows it, one credit each. A beat is
 // registered beside the staging pair, again in the trunk station of its side
 // of the die and then in the pin registers of its core, so all cores see the
-// same latency. Each link is restarted after reset and counts credits only
-// once its answer has arrived.
+// same latency. Each link is restarted once the tag sweep after reset has
+// ended, and counts credits only once its answer has arrived.
 module gwd_dispatch
   import gwd_pkg::*;
 (
@@ -13,6 +13,7 @@ module gwd_dispatch
   input  logic                          scan_en,
 
   input  logic [CORES-1:0]              core_mask,
+  input  logic                          lookup_hold,
 
   input  logic                          beat_valid,
   input  logic [31:0]                   beat_index0,
@@ -62,18 +63,37 @@ module gwd_dispatch
   end
 
   // link restart
+  // The first restart beat waits for the end of the tag sweep after reset, which lookup_hold
+  // shows. An answer to a beat sent before a second reset is back well before then, and is
+  // dropped here instead of bringing the link up. The beat is at the pins three cycles after
+  // restart_started, and an answer driven in the cycle after that reaches answer_station four
+  // cycles later, so answers are taken from the seventh cycle on.
+  localparam int ANSWER_OPEN = 6;
+
+  logic       restart_started;
   logic [7:0] restart_timer;
   logic       restart_due;
+  logic       answer_open;
 
-  assign restart_due = (restart_timer == 8'd0);
+  assign restart_due = restart_started && (restart_timer == 8'd0);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
+      restart_started <= 1'b0;
       restart_timer <= 8'd0;
+      answer_open <= 1'b0;
       link_up <= '0;
     end else begin
-      restart_timer <= restart_timer + 8'd1;
-      link_up <= link_up | answer_station;
+      if (!lookup_hold) begin
+        restart_started <= 1'b1;
+      end
+      if (restart_started) begin
+        restart_timer <= restart_timer + 8'd1;
+      end
+      if (restart_started && restart_timer == 8'(ANSWER_OPEN)) begin
+        answer_open <= 1'b1;
+      end
+      link_up <= link_up | (answer_station & {CORES{answer_open}});
     end
   end
 

@@ -85,6 +85,7 @@ module gwd_inject
   logic                   take_prims;
   logic                   take_skip;
   logic                   take_end;
+  logic                   take;
   logic                   skip_pending;
   logic [BB-1:0]          skip_batch;
 
@@ -101,19 +102,30 @@ module gwd_inject
   assign take_prims = iq_valid && !empty_batch && cursor_free;
   assign take_skip = iq_valid && empty_batch && !iq_eod && cursor_free && !skip_pending;
   assign take_end = iq_valid && empty_batch && iq_eod && !cursor_valid && space && !skip_pending;
-  assign iq_take = !rst_q && (take_prims || take_skip || take_end);
+
+  // iq_take reports a take one cycle later, so the batch unit still offers the taken descriptor
+  // in the cycle of the pulse and nothing is taken then
+  assign take = !rst_q && !iq_take && (take_prims || take_skip || take_end);
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      iq_take <= 1'b0;
+    end else begin
+      iq_take <= take;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       cursor_valid <= 1'b0;
       forget <= 1'b0;
     end else begin
-      if (iq_take && !empty_batch) begin
+      if (take && !empty_batch) begin
         cursor_valid <= 1'b1;
       end else if (cursor_finish) begin
         cursor_valid <= 1'b0;
       end
-      if (iq_take && empty_batch) begin
+      if (take && empty_batch) begin
         forget <= 1'b1;
       end else if (cursor_issue) begin
         forget <= 1'b0;
@@ -122,7 +134,7 @@ module gwd_inject
   end
 
   always_ff @(posedge clk) begin
-    if (iq_take && !empty_batch) begin
+    if (take && !empty_batch) begin
       cursor_batch <= iq_batch;
       cursor_last <= 5'(iq_prims - 6'd1);
       cursor_next <= '0;
@@ -145,7 +157,7 @@ module gwd_inject
     if (rst_q) begin
       arrive_valid <= 1'b0;
     end else begin
-      arrive_valid <= cursor_issue || (iq_take && empty_batch && iq_eod);
+      arrive_valid <= cursor_issue || (take && empty_batch && iq_eod);
     end
   end
 
@@ -444,8 +456,12 @@ module gwd_inject
   logic [BANKS-1:0]                  performed;
   logic [2:0]                        position_blocked;
   logic [2:0]                        found;
+  logic [QUEUE-1:0][1:0]             rank;
+  logic [QUEUE-1:0][2:0][BANKS-1:0]  bank_select;
+  logic [QUEUE-1:0][2:0]             request;
+  logic [QUEUE-1:0][2:0]             win;
+  logic [2:0][BANKS-1:0]             winner_select;
   logic [2:0][1:0]                   winner_rank;
-  logic [2:0][2:0]                   winner_bank;
   logic [2:0][ROW_BITS-1:0]          winner_row;
 
   assign held = bank_busy & bank_rd_stall;
@@ -463,22 +479,40 @@ module gwd_inject
     end
   end
 
+  // requests per entry, in one-hot form so that the choice stays shallow
+  always_comb begin
+    for (int e = 0; e < QUEUE; e++) begin
+      rank[e] = QUEUE_BITS'(e) - queue_head;
+      for (int j = 0; j < 3; j++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          bank_select[e][j][b] = queue[e].bank[j] == 3'(b);
+        end
+        request[e][j] = queue_valid[e] && need[e][j] && status[e][j] && !issued[e][j] && (bank_select[e][j] & held) == '0;
+      end
+    end
+  end
+
+  // oldest request of each position
   always_comb begin
     for (int j = 0; j < 3; j++) begin
       found[j] = 1'b0;
+      winner_select[j] = '0;
       winner_rank[j] = '0;
+      winner_row[j] = '0;
       winner_entry[j] = '0;
-      for (int r = 0; r < QUEUE; r++) begin
-        logic [QUEUE_BITS-1:0] e;
-        e = queue_head + QUEUE_BITS'(r);
-        if (!found[j] && queue_valid[e] && need[e][j] && status[e][j] && !issued[e][j] && !held[queue[e].bank[j]]) begin
-          found[j] = 1'b1;
-          winner_rank[j] = 2'(r);
-          winner_entry[j] = e;
+      for (int e = 0; e < QUEUE; e++) begin
+        win[e][j] = request[e][j];
+        for (int older = 0; older < QUEUE; older++) begin
+          if (older != e && request[older][j] && rank[older] < rank[e]) begin
+            win[e][j] = 1'b0;
+          end
         end
+        found[j] = found[j] | win[e][j];
+        winner_select[j] = winner_select[j] | ({BANKS{win[e][j]}} & bank_select[e][j]);
+        winner_rank[j] = winner_rank[j] | ({2{win[e][j]}} & rank[e]);
+        winner_row[j] = winner_row[j] | ({ROW_BITS{win[e][j]}} & queue[e].row[j]);
+        winner_entry[j] = winner_entry[j] | ({QUEUE_BITS{win[e][j]}} & QUEUE_BITS'(e));
       end
-      winner_bank[j] = queue[winner_entry[j]].bank[j];
-      winner_row[j] = queue[winner_entry[j]].row[j];
     end
   end
 
@@ -487,7 +521,7 @@ module gwd_inject
     for (int j = 0; j < 3; j++) begin
       grant[j] = found[j] && !position_blocked[j];
       for (int i = 0; i < 3; i++) begin
-        if (i != j && found[i] && !position_blocked[i] && winner_bank[i] == winner_bank[j]
+        if (i != j && found[i] && !position_blocked[i] && (winner_select[i] & winner_select[j]) != '0
             && (winner_rank[i] < winner_rank[j] || (winner_rank[i] == winner_rank[j] && i < j))) begin
           grant[j] = 1'b0;
         end
@@ -500,15 +534,13 @@ module gwd_inject
     bank_rd_row = '0;
     for (int b = 0; b < BANKS; b++) begin
       for (int j = 0; j < 3; j++) begin
-        if (grant[j] && winner_bank[j] == 3'(b)) begin
-          bank_rd_valid[b] = 1'b1;
-          bank_rd_row[b] = winner_row[j];
-        end
+        bank_rd_valid[b] = bank_rd_valid[b] | (grant[j] & winner_select[j][b]);
+        bank_rd_row[b] = bank_rd_row[b] | ({ROW_BITS{grant[j] & winner_select[j][b]}} & winner_row[j]);
       end
     end
   end
 
-  // copy of the banks' read registers, and the read data of the last cycle per position
+  // copy of the banks' read registers and the arrivals per position
   always_ff @(posedge clk) begin
     if (rst_q) begin
       bank_busy <= '0;
@@ -520,7 +552,7 @@ module gwd_inject
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       for (int j = 0; j < 3; j++) begin
-        if (grant[j] && winner_bank[j] == 3'(b)) begin
+        if (grant[j] && winner_select[j][b]) begin
           bank_position[b] <= 2'(j);
           bank_entry[b] <= winner_entry[j];
         end
@@ -605,6 +637,8 @@ module gwd_inject
     end
   end
 
+  // tile_ready reaches this load enable late in the cycle, so the register has plain enables and no
+  // clock gate, whose enable would be due before the earlier clock at the gate.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       tile_data <= '0;
@@ -637,7 +671,7 @@ module gwd_inject
       done_batch <= '0;
     end else begin
       done_pop <= pop && head.last && !head.no_prim;
-      if (iq_take && empty_batch) begin
+      if (take && empty_batch) begin
         skip_pending <= 1'b1;
       end else if (!done_pop) begin
         skip_pending <= 1'b0;
@@ -649,7 +683,7 @@ module gwd_inject
 
   always_ff @(posedge clk) begin
     done_pop_batch <= head.batch;
-    if (iq_take && empty_batch) begin
+    if (take && empty_batch) begin
       skip_batch <= iq_batch;
     end
   end

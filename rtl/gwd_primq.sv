@@ -1,4 +1,4 @@
-// Primitive queue in eight macros, with the injector's read port; a write to a macro wins over a read of it
+// Primitive queue in eight macros with the injector's read port, where a write wins its macro over a read
 module gwd_primq
   import gwd_pkg::*;
 (

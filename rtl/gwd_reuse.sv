@@ -1,9 +1,9 @@
 // Four-lane vertex reuse lookup and batch former. Groups wait in a
 // three-entry buffer, so that grp_ready comes from registered state. The group
 // in L1 reads the two ways of its own tag copy for every lane, and in L2 the
-// tag data, the allocations of the last two L2 cycles and earlier lanes of the
-// group decide each lane's slot. One L2 step takes at most two new vertices
-// and stops at a cut, so a group can take several steps. L3 writes the new
+// tag data, merged by set and way with the allocations of the last two L2
+// cycles, decides each lane's slot. One L2 step takes at most two new vertices
+// and ends at a cut, so a group can take several steps. L3 writes the new
 // entries into all four lane copies, the new indices into staging and hands
 // the step to assembly. The tags are swept after reset and before the serial
 // would wrap.
@@ -75,7 +75,29 @@ module gwd_reuse #(
     logic [7:0]       tag;
     logic [3:0]       dup;
     logic [3:0][1:0]  src;
+    logic [3:0][3:0]  same_set;
   } group_t;
+
+  // Live window of a step's batch, split so that the check of a serial from
+  // the macros is two equality compares and a 3-bit compare. A live serial
+  // lies in [low, low + REUSE_BATCHES - 1], which spans at most two values of
+  // serial[S-1:3].
+  typedef struct packed {
+    logic [S-4:0] high;
+    logic [S-4:0] high_next;
+    logic [2:0]   low;
+  } bound_t;
+
+  function automatic bound_t make_bound(input logic [S-1:0] value);
+    make_bound.high = value[S-1:3];
+    make_bound.high_next = value[S-1:3] + 1'b1;
+    make_bound.low = value[2:0];
+  endfunction
+
+  function automatic logic is_live(input logic [S-1:0] value, input bound_t bound);
+    is_live = (value[S-1:3] == bound.high && value[2:0] >= bound.low) ||
+              (value[S-1:3] == bound.high_next && value[2:0] < bound.low);
+  endfunction
 
   logic rst_q;
 
@@ -83,15 +105,19 @@ module gwd_reuse #(
     rst_q <= rst;
   end
 
-  // lanes that repeat an earlier lane of the group
+  // Repeats and shared sets within the group. A repeat refers to the nearest
+  // earlier lane with the same index.
   logic [3:0]      in_dup;
   logic [3:0][1:0] in_src;
+  logic [3:0][3:0] in_same_set;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       in_dup[l] = 1'b0;
       in_src[l] = 2'd0;
-      for (int j = l - 1; j >= 0; j--) begin
+      in_same_set[l] = 4'd0;
+      for (int j = 0; j < l; j++) begin
+        in_same_set[l][j] = (grp_index[j][6:0] == grp_index[l][6:0]);
         if (grp_index[j] == grp_index[l] && 3'(l) < grp_count) begin
           in_dup[l] = 1'b1;
           in_src[l] = 2'(j);
@@ -132,17 +158,19 @@ module gwd_reuse #(
     always_ff @(posedge entry_clk) begin
       word <= '{index: grp_index, count: grp_count, prim: grp_prim, swap: grp_swap, centre: grp_centre,
                 repeat_lane: grp_repeat, fan: grp_fan, last: grp_last, vertex_limit: grp_vertex_limit,
-                prim_limit: grp_prim_limit, tag: grp_tag, dup: in_dup, src: in_src};
+                prim_limit: grp_prim_limit, tag: grp_tag, dup: in_dup, src: in_src, same_set: in_same_set};
     end
 
     assign entry[e] = word;
   end
 
-  logic [1:0] l1_ptr;
-  logic       l1_valid;
+  logic [1:0]       l1_ptr;
+  logic             l1_valid;
+  logic [3:0][31:0] l1_index;
 
   assign l1_ptr = l2_valid ? wrap3({1'b0, head} + 3'd1) : head;
   assign l1_valid = l2_valid ? (fill >= 2'd2) : (fill != 2'd0);
+  assign l1_index = entry[l1_ptr].index;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -171,7 +199,7 @@ module gwd_reuse #(
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      tag_raddr[l] = entry[l1_ptr].index[l][6:0];
+      tag_raddr[l] = l1_index[l][6:0];
     end
   end
 
@@ -200,9 +228,9 @@ module gwd_reuse #(
   logic [5:0]    vertex_count;
   logic [5:0]    prim_count;
   logic [S-1:0]  serial;
-  logic [S-1:0]  bound_same;
-  logic [S-1:0]  bound_cut;
-  logic [S-1:0]  bound_draw;
+  bound_t        bound_same;
+  bound_t        bound_cut;
+  bound_t        bound_draw;
 
   // L2 group and its lane state
   group_t             g;
@@ -211,32 +239,51 @@ module gwd_reuse #(
   logic [3:0]         kept_found;
   logic [3:0][SB-1:0] kept_slot;
   logic [3:0][S-1:0]  kept_serial;
+  logic [3:0]         kept_older1;
+  logic [3:0][S-1:0]  lane_serial;
+  logic [3:0]         lane_alloc;
+  logic [3:0]         lane_way;
 
-  assign g = entry[head];
+  // The L2 group is a copy of its buffer entry, so that the lookup loop does
+  // not start behind the buffer's read multiplexer.
+  logic l2_clk;
 
-  // L3 allocations and the ones a cycle older, the two bypass cycles
+  gwd_clock_gate u_gate_l2 (
+    .clk         (clk),
+    .enable      (pop | !l2_valid | rst_q),
+    .test_enable (scan_en),
+    .gclk        (l2_clk)
+  );
+
+  always_ff @(posedge l2_clk) begin
+    g <= entry[l1_ptr];
+  end
+
+  // L3 allocations
   logic [1:0]          l3_alloc_valid;
   logic [1:0][31:0]    l3_alloc_index;
   logic [1:0][SB-1:0]  l3_alloc_slot;
+  logic [1:0]          l3_alloc_way;
   logic [S-1:0]        l3_serial;
-  logic [1:0]          l4_alloc_valid;
-  logic [1:0][31:0]    l4_alloc_index;
-  logic [1:0][SB-1:0]  l4_alloc_slot;
-  logic [S-1:0]        l4_serial;
 
   // step decisions that do not wait for the tag data
-  logic       lanes_left;
-  logic       need_open;
-  logic       can_open;
-  logic       blocked;
-  logic       proceed;
-  logic [S-1:0] bound;
-  logic [5:0] vertex_base;
-  logic [5:0] prim_base;
-  logic [3:0] vertex_reach;
-  logic [3:0] active;
-  logic [3:0] position;
-  logic [3:0] prim_cut;
+  logic         lanes_left;
+  logic         need_open;
+  logic         can_open;
+  logic         blocked;
+  logic         proceed;
+  bound_t       bound;
+  logic [BB-1:0] step_batch;
+  logic [S-1:0] step_serial;
+  logic [S-1:0] serial_step;
+  logic [5:0]   vertex_base;
+  logic [5:0]   prim_base;
+  logic [1:0]   vertex_reach;
+  logic [3:0]   active;
+  logic [3:0]   position;
+  logic [3:0]   prim_cut;
+
+  assign serial_step = batch_open ? serial + S'(1) : serial + S'(REUSE_BATCHES);
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
@@ -255,10 +302,12 @@ module gwd_reuse #(
     end else begin
       bound = bound_draw;
     end
+    step_batch = need_open ? next_batch[BB-1:0] : open_batch;
+    step_serial = need_open ? serial_step : serial;
     vertex_base = need_open ? 6'd0 : vertex_count;
     prim_base = need_open ? 6'd0 : prim_count;
-    for (int k = 0; k < 4; k++) begin
-      vertex_reach[k] = (vertex_base + 6'(k) == g.vertex_limit);
+    for (int k = 0; k < 2; k++) begin
+      vertex_reach[k] = (vertex_base + 6'(k + 1) == g.vertex_limit);
     end
     begin
       logic [5:0] prims_through;
@@ -270,84 +319,60 @@ module gwd_reuse #(
     end
   end
 
-  // bypass matches
-  logic [3:0]         bypass_found;
-  logic [3:0][SB-1:0] bypass_slot;
-  logic [3:0][S-1:0]  bypass_serial;
+  // Bypass, merged by set and way. For every lane of the group in L1 and each
+  // way of its set, these registers keep the newest of the allocations made
+  // in this L2 cycle and in the one before (now in L3). The group takes them
+  // into L2 with its tag data, which the macros read before either write.
+  logic [3:0][1:0]     bypass_cover;
+  logic [3:0][1:0]     bypass_match;
+  logic [3:0][1:0]     bypass_newer;
+  logic [3:0][1:0]     bypass_second;
+  logic [1:0][SB-1:0]  bypass_newer_slot;
+  logic [S-1:0]        bypass_newer_serial;
+  logic [1:0][SB-1:0]  bypass_older_slot;
+  logic [S-1:0]        bypass_older_serial;
 
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      bypass_found[l] = 1'b0;
-      bypass_slot[l] = '0;
-      bypass_serial[l] = '0;
-      for (int a = 0; a < 2; a++) begin
-        if (!bypass_found[l] && l4_alloc_valid[a] && l4_alloc_index[a] == g.index[l]) begin
-          bypass_found[l] = 1'b1;
-          bypass_slot[l] = l4_alloc_slot[a];
-          bypass_serial[l] = l4_serial;
-        end
-      end
-      for (int a = 0; a < 2; a++) begin
-        if (l3_alloc_valid[a] && l3_alloc_index[a] == g.index[l]) begin
-          bypass_found[l] = 1'b1;
-          bypass_slot[l] = l3_alloc_slot[a];
-          bypass_serial[l] = l3_serial;
-        end
-      end
-    end
-  end
-
-  // Tag compare. Both ways are checked against the live bound in parallel,
-  // and the newer serial picks between them only at the end, to keep the
-  // path from the macro data short.
-  logic [3:0]         look_found;
+  // tag compare against the merged entries
   logic [3:0]         look_hit;
+  logic [3:0]         look_found;
   logic [3:0][SB-1:0] look_slot;
   logic [3:0][S-1:0]  look_serial;
+  logic [3:0]         look_older1;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
+      logic [1:0]         valid;
       logic [1:0]         match;
       logic [1:0]         live;
       logic [1:0][S-1:0]  way_serial;
       logic [1:0][SB-1:0] way_slot;
-      logic               newer1;
       logic               take1;
       for (int w = 0; w < 2; w++) begin
-        match[w] = tag_rdata[l][w][0] & (tag_rdata[l][w][25:1] == g.index[l][31:7]);
-        way_serial[w] = tag_rdata[l][w][26 +: S];
-        way_slot[w] = tag_rdata[l][w][42 +: SB];
-        live[w] = (way_serial[w] >= bound);
+        logic [S-1:0]  merged_serial;
+        logic [SB-1:0] merged_slot;
+        merged_serial = bypass_newer[l][w] ? bypass_newer_serial : bypass_older_serial;
+        merged_slot = bypass_newer[l][w] ? bypass_newer_slot[bypass_second[l][w]]
+                                         : bypass_older_slot[bypass_second[l][w]];
+        if (bypass_cover[l][w]) begin
+          valid[w] = 1'b1;
+          match[w] = bypass_match[l][w];
+          way_serial[w] = merged_serial;
+          way_slot[w] = merged_slot;
+          live[w] = is_live(merged_serial, bound);
+        end else begin
+          valid[w] = tag_rdata[l][w][0];
+          match[w] = tag_rdata[l][w][0] & (tag_rdata[l][w][25:1] == g.index[l][31:7]);
+          way_serial[w] = tag_rdata[l][w][26 +: S];
+          way_slot[w] = tag_rdata[l][w][42 +: SB];
+          live[w] = is_live(tag_rdata[l][w][26 +: S], bound);
+        end
       end
-      newer1 = (way_serial[1] > way_serial[0]);
-      take1 = match[1] & (!match[0] | newer1);
-      if (bypass_found[l]) begin
-        look_found[l] = 1'b1;
-        look_slot[l] = bypass_slot[l];
-        look_serial[l] = bypass_serial[l];
-        look_hit[l] = (bypass_serial[l] >= bound);
-      end else begin
-        look_found[l] = match[0] | match[1];
-        look_slot[l] = take1 ? way_slot[1] : way_slot[0];
-        look_serial[l] = take1 ? way_serial[1] : way_serial[0];
-        look_hit[l] = take1 ? live[1] : (match[0] & live[0]);
-      end
-    end
-  end
-
-  // lane results: live in the first L2 cycle of a group, kept after it
-  logic [3:0]         hit;
-  logic [3:0][SB-1:0] hit_slot;
-
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      if (l2_first) begin
-        hit[l] = look_hit[l];
-        hit_slot[l] = look_slot[l];
-      end else begin
-        hit[l] = kept_found[l] & (kept_serial[l] >= bound);
-        hit_slot[l] = kept_slot[l];
-      end
+      take1 = match[1] & (!match[0] | (way_serial[1] > way_serial[0]));
+      look_found[l] = match[0] | match[1];
+      look_hit[l] = (match[0] & live[0]) | (match[1] & live[1]);
+      look_slot[l] = take1 ? way_slot[1] : way_slot[0];
+      look_serial[l] = take1 ? way_serial[1] : way_serial[0];
+      look_older1[l] = valid[0] & (!valid[1] | (way_serial[1] < way_serial[0]));
     end
   end
 
@@ -364,69 +389,129 @@ module gwd_reuse #(
     kept_found <= look_found;
     kept_slot <= look_slot;
     kept_serial <= look_serial;
+    kept_older1 <= look_older1;
   end
 
-  // step: lanes in order up to the third new vertex or a cut
-  logic [3:0] is_new;
-  logic [3:0] excluded;
-  logic [3:0] vertex_cut;
-  logic [3:0] included;
-  logic       cut_next;
-  logic       group_done;
-  logic       step_eod;
-  logic [2:0] step_vertices;
-  logic [2:0] step_prims;
+  // New lanes. In the first L2 cycle a repeat always takes its earlier lane's
+  // slot, which is in the same batch. In a later step it takes the slot only
+  // if that slot is live for the step's batch, and otherwise allocates.
+  logic [3:0] fresh_first;
+  logic [3:0] fresh_later;
+  logic [3:0] fresh;
 
   always_comb begin
-    logic [1:0] new_before;
-    logic       stop;
-    new_before = 2'd0;
-    stop = 1'b0;
-    cut_next = 1'b0;
     for (int l = 0; l < 4; l++) begin
-      is_new[l] = active[l] & !g.dup[l] & !hit[l];
-      vertex_cut[l] = is_new[l] & vertex_reach[new_before];
-      excluded[l] = vertex_cut[l] | (is_new[l] & (new_before >= 2'd2));
-      if (!stop && active[l] && vertex_cut[l]) begin
-        cut_next = 1'b1;
-      end
-      stop = stop | excluded[l];
-      included[l] = active[l] & !stop;
-      if (included[l] && prim_cut[l]) begin
-        cut_next = 1'b1;
-      end
-      stop = stop | (included[l] & prim_cut[l]);
-      if (is_new[l] && new_before != 2'd3) begin
-        new_before = new_before + 2'd1;
+      logic repeat_live;
+      repeat_live = !done[g.src[l]] | is_live(lane_serial[g.src[l]], bound);
+      fresh_first[l] = active[l] & !g.dup[l] & !look_hit[l];
+      if (g.dup[l]) begin
+        fresh_later[l] = active[l] & !repeat_live;
+      end else begin
+        fresh_later[l] = active[l] & !(kept_found[l] & is_live(kept_serial[l], bound));
       end
     end
-    group_done = ((active & ~included) == 4'd0);
-    step_eod = g.last & group_done;
-    step_vertices = 3'd0;
-    step_prims = 3'd0;
+    fresh = l2_first ? fresh_first : fresh_later;
+  end
+
+  // Step plans. Lanes go in order up to the third new vertex or a cut, and a
+  // cut falls right after the lane that fills the batch. Every pattern of new
+  // lanes is planned ahead of the tag data, which then only selects one.
+  typedef struct packed {
+    logic [3:0] included;
+    logic [3:0] first_alloc;
+    logic [3:0] second_alloc;
+    logic       cut;
+    logic       group_done;
+    logic [5:0] vertex_next;
+    logic [5:0] prim_next;
+  } plan_t;
+
+  plan_t plans [16];
+  plan_t plan;
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      logic [3:0] pattern;
+      logic [1:0] new_seen;
+      logic       stop;
+      logic [2:0] prims;
+      pattern = 4'(p);
+      new_seen = 2'd0;
+      stop = 1'b0;
+      prims = 3'd0;
+      plans[p] = '0;
+      for (int l = 0; l < 4; l++) begin
+        if (active[l] && !stop) begin
+          if (pattern[l] && new_seen == 2'd2) begin
+            stop = 1'b1;
+          end else begin
+            plans[p].included[l] = 1'b1;
+            prims = prims + 3'(position[l]);
+            if (pattern[l]) begin
+              plans[p].first_alloc[l] = (new_seen == 2'd0);
+              plans[p].second_alloc[l] = (new_seen == 2'd1);
+              if (vertex_reach[new_seen[0]]) begin
+                plans[p].cut = 1'b1;
+                stop = 1'b1;
+              end
+              new_seen = new_seen + 2'd1;
+            end
+            if (prim_cut[l]) begin
+              plans[p].cut = 1'b1;
+              stop = 1'b1;
+            end
+          end
+        end
+      end
+      plans[p].group_done = ((active & ~plans[p].included) == 4'd0);
+      plans[p].vertex_next = vertex_base + 6'(new_seen);
+      plans[p].prim_next = prim_base + 6'(prims);
+    end
+    plan = plans[fresh];
+  end
+
+  logic       step_eod;
+  logic       step_out;
+  logic [3:0] alloc_first;
+  logic [3:0] alloc_second;
+
+  assign step_eod = g.last & plan.group_done;
+  assign pop = proceed & plan.group_done;
+  assign step_out = proceed & (lanes_left | g.last);
+  assign alloc_first = plan.first_alloc & {4{proceed}};
+  assign alloc_second = plan.second_alloc & {4{proceed}};
+
+  // Tag ways. The first allocation of a step takes the empty or older way of
+  // its set, or the other way from an earlier allocation of the group in the
+  // same set. The second takes the other way from the first, because each way
+  // has one write port.
+  logic [3:0] lane_older1;
+  logic [3:0] way_wish;
+  logic       first_way;
+
+  always_comb begin
+    lane_older1 = l2_first ? look_older1 : kept_older1;
+    first_way = 1'b0;
     for (int l = 0; l < 4; l++) begin
-      step_vertices = step_vertices + 3'(is_new[l] & included[l]);
-      step_prims = step_prims + 3'(position[l] & included[l]);
+      way_wish[l] = lane_older1[l];
+      for (int j = 0; j < l; j++) begin
+        if (g.same_set[l][j] && lane_alloc[j]) begin
+          way_wish[l] = !lane_way[j];
+        end
+      end
+      if (plan.first_alloc[l]) begin
+        first_way = way_wish[l];
+      end
     end
   end
 
-  logic step_out;
-
-  assign pop = proceed & group_done;
-  // A vertex cut at the first lane left still goes out as an empty step, so
-  // that assembly learns that the batch takes no more primitives.
-  assign step_out = proceed & ((included != 4'd0) | step_eod | cut_next);
-
   // serial and its live bounds
-  logic [S-1:0] serial_step;
   logic [S-1:0] serial_next;
   logic         sweep_end;
 
   function automatic logic [S-1:0] floor_window(input logic [S-1:0] value);
     floor_window = (value >= WINDOW) ? value - WINDOW : '0;
   endfunction
-
-  assign serial_step = batch_open ? serial + S'(1) : serial + S'(REUSE_BATCHES);
 
   always_comb begin
     serial_next = serial;
@@ -440,14 +525,14 @@ module gwd_reuse #(
   always_ff @(posedge clk) begin
     if (rst_q) begin
       serial <= '0;
-      bound_same <= '0;
-      bound_cut <= '0;
-      bound_draw <= S'(1);
+      bound_same <= make_bound('0);
+      bound_cut <= make_bound('0);
+      bound_draw <= make_bound(S'(1));
     end else begin
       serial <= serial_next;
-      bound_same <= floor_window(serial_next);
-      bound_cut <= floor_window(serial_next + S'(1));
-      bound_draw <= serial_next + S'(REUSE_BATCHES) - WINDOW;
+      bound_same <= make_bound(floor_window(serial_next));
+      bound_cut <= make_bound(floor_window(serial_next + S'(1)));
+      bound_draw <= make_bound(serial_next + S'(REUSE_BATCHES) - WINDOW);
     end
   end
 
@@ -463,6 +548,7 @@ module gwd_reuse #(
       rb_open <= 1'b0;
       l2_first <= 1'b0;
       done <= 4'd0;
+      lane_alloc <= 4'd0;
     end else begin
       rb_open <= proceed & need_open;
       if (proceed) begin
@@ -471,18 +557,52 @@ module gwd_reuse #(
           open_batch <= next_batch[BB-1:0];
         end
         batch_open <= (batch_open | need_open) & !step_eod;
-        batch_cut <= cut_next & !step_eod;
-        vertex_count <= vertex_base + {3'd0, step_vertices};
-        prim_count <= prim_base + {3'd0, step_prims};
+        batch_cut <= plan.cut & !step_eod;
+        vertex_count <= plan.vertex_next;
+        prim_count <= plan.prim_next;
       end
       if (pop || !l2_valid) begin
         l2_first <= l2_valid ? (fill >= 2'd2) : (fill != 2'd0);
         done <= 4'd0;
+        lane_alloc <= 4'd0;
       end else begin
         l2_first <= 1'b0;
-        if (proceed) begin
-          done <= done | included;
+        done <= done | (plan.included & {4{proceed}});
+        lane_alloc <= lane_alloc | alloc_first | alloc_second;
+      end
+    end
+  end
+
+  // serial and way of every lane that the step takes, for the later steps
+  logic [3:0][S-1:0] taken_serial;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      if (fresh[l]) begin
+        taken_serial[l] = step_serial;
+      end else if (!g.dup[l]) begin
+        taken_serial[l] = l2_first ? look_serial[l] : kept_serial[l];
+      end else begin
+        taken_serial[l] = lane_serial[g.src[l]];
+        for (int j = 0; j < l; j++) begin
+          if (g.src[l] == 2'(j) && plan.included[j]) begin
+            taken_serial[l] = taken_serial[j];
+          end
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      if (proceed && plan.included[l]) begin
+        lane_serial[l] <= taken_serial[l];
+      end
+      if (alloc_first[l]) begin
+        lane_way[l] <= first_way;
+      end
+      if (alloc_second[l]) begin
+        lane_way[l] <= !first_way;
       end
     end
   end
@@ -495,6 +615,7 @@ module gwd_reuse #(
   logic [3:0]          l3_dup;
   logic [3:0][1:0]     l3_src;
   logic [5:0]          l3_vertex_base;
+  logic                l3_first_way;
   logic [BB-1:0]       l3_batch;
   logic                l3_open;
   logic                l3_full;
@@ -516,19 +637,20 @@ module gwd_reuse #(
   );
 
   always_ff @(posedge l3_clk) begin
-    l3_lanes <= included;
-    l3_new <= is_new & included;
-    l3_hit_slot <= hit_slot;
+    l3_lanes <= plan.included;
+    l3_new <= fresh & plan.included;
+    l3_hit_slot <= l2_first ? look_slot : kept_slot;
     l3_dup <= g.dup;
     l3_src <= g.src;
     l3_vertex_base <= vertex_base;
-    l3_batch <= need_open ? next_batch[BB-1:0] : open_batch;
-    l3_serial <= need_open ? serial_step : serial;
+    l3_first_way <= first_way;
+    l3_batch <= step_batch;
+    l3_serial <= step_serial;
     l3_open <= need_open;
-    l3_full <= cut_next;
+    l3_full <= plan.cut;
     l3_eod <= step_eod;
     l3_index <= g.index;
-    l3_prim <= position & included;
+    l3_prim <= position & plan.included;
     l3_swap <= g.swap;
     l3_centre <= g.centre;
     l3_repeat <= g.repeat_lane;
@@ -544,8 +666,8 @@ module gwd_reuse #(
     end
   end
 
-  // L3 slots and allocations
-  logic [3:0][SB-1:0] own_slot;
+  // L3 slots and allocations. A repeat that did not allocate takes the slot
+  // of its earlier lane, from this step or from an earlier one.
   logic [3:0][SB-1:0] step_slot;
   logic [3:0][SB-1:0] group_slot;
   logic [1:0][1:0]    alloc_lane;
@@ -556,26 +678,28 @@ module gwd_reuse #(
     alloc_lane = '0;
     l3_alloc_valid = 2'b00;
     for (int l = 0; l < 4; l++) begin
-      own_slot[l] = l3_new[l] ? {l3_batch, 5'(l3_vertex_base + 6'(new_seen))} : l3_hit_slot[l];
       if (l3_new[l]) begin
+        step_slot[l] = {l3_batch, 5'(l3_vertex_base + 6'(new_seen))};
         alloc_lane[new_seen[0]] = 2'(l);
         l3_alloc_valid[new_seen[0]] = l3_valid;
         new_seen = new_seen + 2'd1;
-      end
-    end
-    for (int l = 0; l < 4; l++) begin
-      if (!l3_dup[l]) begin
-        step_slot[l] = own_slot[l];
-      end else if (l3_lanes[l3_src[l]]) begin
-        step_slot[l] = own_slot[l3_src[l]];
+      end else if (!l3_dup[l]) begin
+        step_slot[l] = l3_hit_slot[l];
       end else begin
         step_slot[l] = group_slot[l3_src[l]];
+        for (int j = 0; j < l; j++) begin
+          if (l3_src[l] == 2'(j) && l3_lanes[j]) begin
+            step_slot[l] = step_slot[j];
+          end
+        end
       end
     end
     for (int a = 0; a < 2; a++) begin
       l3_alloc_index[a] = l3_index[alloc_lane[a]];
       l3_alloc_slot[a] = {l3_batch, 5'(l3_vertex_base + 6'(a))};
     end
+    l3_alloc_way[0] = l3_first_way;
+    l3_alloc_way[1] = !l3_first_way;
   end
 
   always_ff @(posedge clk) begin
@@ -586,42 +710,108 @@ module gwd_reuse #(
     end
   end
 
-  logic l4_clk;
+  // bypass registers for the group in L1
+  logic [3:0][3:0] newer_set_equal;
+  logic [3:0][3:0] newer_index_equal;
+  logic [3:0][1:0] older_set_equal;
+  logic [3:0][1:0] older_index_equal;
+  logic [3:0][1:0] next_cover;
+  logic [3:0][1:0] next_match;
+  logic [3:0][1:0] next_newer;
+  logic [3:0][1:0] next_second;
 
-  gwd_clock_gate u_gate_l4 (
-    .clk         (clk),
-    .enable      (l3_valid | rst_q),
-    .test_enable (scan_en),
-    .gclk        (l4_clk)
-  );
-
-  always_ff @(posedge l4_clk) begin
-    l4_alloc_index <= l3_alloc_index;
-    l4_alloc_slot <= l3_alloc_slot;
-    l4_serial <= l3_serial;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      l4_alloc_valid <= 2'b00;
-    end else begin
-      l4_alloc_valid <= l3_alloc_valid;
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      for (int j = 0; j < 4; j++) begin
+        newer_set_equal[l][j] = (l1_index[l][6:0] == g.index[j][6:0]);
+        newer_index_equal[l][j] = newer_set_equal[l][j] & (l1_index[l][31:7] == g.index[j][31:7]);
+      end
+      for (int a = 0; a < 2; a++) begin
+        older_set_equal[l][a] = l3_alloc_valid[a] & (l1_index[l][6:0] == l3_alloc_index[a][6:0]);
+        older_index_equal[l][a] = older_set_equal[l][a] & (l1_index[l][31:7] == l3_alloc_index[a][31:7]);
+      end
     end
   end
 
-  // tag writes, the first allocation into way 0 and the second into way 1
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      logic set_first;
+      logic set_second;
+      logic index_first;
+      logic index_second;
+      set_first = |(alloc_first & newer_set_equal[l]);
+      set_second = |(alloc_second & newer_set_equal[l]);
+      index_first = |(alloc_first & newer_index_equal[l]);
+      index_second = |(alloc_second & newer_index_equal[l]);
+      for (int w = 0; w < 2; w++) begin
+        logic newer_first;
+        logic newer_second;
+        logic older_first;
+        logic older_second;
+        newer_first = set_first & (first_way == w[0]);
+        newer_second = set_second & (first_way != w[0]);
+        older_first = older_set_equal[l][0] & (l3_alloc_way[0] == w[0]);
+        older_second = older_set_equal[l][1] & (l3_alloc_way[1] == w[0]);
+        next_newer[l][w] = newer_first | newer_second;
+        next_cover[l][w] = newer_first | newer_second | older_first | older_second;
+        if (newer_first | newer_second) begin
+          next_match[l][w] = newer_first ? index_first : index_second;
+          next_second[l][w] = newer_second;
+        end else begin
+          next_match[l][w] = older_first ? older_index_equal[l][0] : older_index_equal[l][1];
+          next_second[l][w] = !older_first;
+        end
+      end
+    end
+  end
+
+  logic bypass_clk;
+
+  gwd_clock_gate u_gate_bypass (
+    .clk         (clk),
+    .enable      (l1_valid | rst_q),
+    .test_enable (scan_en),
+    .gclk        (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    bypass_cover <= next_cover;
+    bypass_match <= next_match;
+    bypass_newer <= next_newer;
+    bypass_second <= next_second;
+    bypass_newer_slot[0] <= {step_batch, 5'(vertex_base)};
+    bypass_newer_slot[1] <= {step_batch, 5'(vertex_base + 6'd1)};
+    bypass_newer_serial <= step_serial;
+    bypass_older_slot <= l3_alloc_slot;
+    bypass_older_serial <= l3_serial;
+  end
+
+  // tag writes, each allocation into the way chosen for it in L2
   logic [6:0] sweep_row;
 
   always_comb begin
-    for (int a = 0; a < 2; a++) begin
-      tag_wen[a] = sweeping | l3_alloc_valid[a];
-      tag_waddr[a] = sweeping ? sweep_row : l3_alloc_index[a][6:0];
-      tag_wdata[a] = '0;
+    for (int w = 0; w < 2; w++) begin
+      logic [31:0]   write_index;
+      logic [SB-1:0] write_slot;
+      logic          write_valid;
+      write_valid = 1'b0;
+      write_index = l3_alloc_index[0];
+      write_slot = l3_alloc_slot[0];
+      for (int a = 0; a < 2; a++) begin
+        if (l3_alloc_valid[a] && l3_alloc_way[a] == w[0]) begin
+          write_valid = 1'b1;
+          write_index = l3_alloc_index[a];
+          write_slot = l3_alloc_slot[a];
+        end
+      end
+      tag_wen[w] = sweeping | write_valid;
+      tag_waddr[w] = sweeping ? sweep_row : write_index[6:0];
+      tag_wdata[w] = '0;
       if (!sweeping) begin
-        tag_wdata[a][0] = 1'b1;
-        tag_wdata[a][25:1] = l3_alloc_index[a][31:7];
-        tag_wdata[a][41:26] = 16'(l3_serial);
-        tag_wdata[a][52:42] = 11'(l3_alloc_slot[a]);
+        tag_wdata[w][0] = 1'b1;
+        tag_wdata[w][25:1] = write_index[31:7];
+        tag_wdata[w][41:26] = 16'(l3_serial);
+        tag_wdata[w][52:42] = 11'(write_slot);
       end
     end
   end
