@@ -56,7 +56,8 @@
       "+test=reset",
       "+test=review",
       "+test=random +seed=7",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=findings"
     ]
   },
   "spec": "doc/spec.rst",

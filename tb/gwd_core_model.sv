@@ -30,12 +30,16 @@ package gwd_core_model_pkg;
     int latency_min = 40;
     int latency_max = 120;
     int return_percent = 100;
+    int straggler_percent = 0;
+    int straggler_min = 1000;
+    int straggler_max = 2000;
     int answer_min = 2;
     int answer_max = 40;
     bit stale_traffic = 1'b0;
     bit idle_noise = 1'b0;
     longint offline_until = -1;
     longint extra_answer_at = -1;
+    int early_answer_delay = -1;
 
     // link restart
     int link = LINK_DOWN;
@@ -80,6 +84,10 @@ package gwd_core_model_pkg;
     int beats_taken = 0;
     int vertices_taken = 0;
     int batches_taken = 0;
+    int restarts_seen = 0;
+    int stale_pulses = 0;
+    int stale_beats = 0;
+    int late_answers = 0;
 
     // probe slots, for the latency run
     logic [10:0] probe_slot [logic [31:0]];
@@ -169,7 +177,9 @@ package gwd_core_model_pkg;
     function void check_restart_sent();
       if (restart_epoch == reset_count || reset_low || restart_missing_reported)
         return;
-      if (cycle > reset_rise + 12) begin
+      // The first beat follows the 128-cycle tag sweep, which starts within 4 cycles of the pin
+      // rising, and leaves three cycles after idx_ready rises.
+      if (cycle > reset_rise + 4 + 128 + 12) begin
         fail($sformatf("%s: no restart beat by %0d cycles after the reset pin rose", name(),
                        cycle - reset_rise));
         restart_missing_reported = 1'b1;
@@ -304,6 +314,11 @@ package gwd_core_model_pkg;
         fail($sformatf("%s: slot %h dispatched while core %0d still shades it", name(), slot,
                        slot_core[slot]));
       dispatch_serial++;
+      dispatch_count[index]++;
+      if (!first_slot.exists(index))
+        first_slot[index] = slot;
+      if (slot[4:0] == 5'd0)
+        batch_starts[slot[10:5]]++;
       slot_core[slot] = core;
       slot_serial[slot] = dispatch_serial;
 
@@ -334,6 +349,16 @@ package gwd_core_model_pkg;
       if (data !== (96'd1 << 77))
         fail($sformatf("%s: restart beat with other fields set: %h", name(), data));
 
+      // the first beat after a reset leaves three cycles after the sweep ends
+      if (restart_epoch != reset_count && !reset_low && cycle > reset_rise) begin
+        if (ready_rise <= reset_rise)
+          fail($sformatf("%s: restart beat %0d cycles after the reset pin rose, before idx_ready rose",
+                         name(), cycle - reset_rise));
+        else if (cycle != ready_rise + 3)
+          fail($sformatf("%s: first restart beat %0d cycles after idx_ready rose, expected 3", name(),
+                         cycle - ready_rise));
+      end
+
       if (restart_epoch == reset_count && last_restart >= 0) begin
         if (link_current())
           fail($sformatf("%s: restart beat %0d cycles after the restart answer", name(),
@@ -344,6 +369,7 @@ package gwd_core_model_pkg;
       end
       last_restart = cycle;
       restart_epoch = reset_count;
+      restarts_seen++;
       restart_missing_reported = 1'b0;
 
       if (offline())
@@ -366,6 +392,9 @@ package gwd_core_model_pkg;
         credit_pulses_due++;
         foreach (buffer.vertices[i]) begin
           buffer.vertices[i].due = cycle + random_range(latency_min, latency_max);
+          if (straggler_percent > 0)
+            if (chance(straggler_percent))
+              buffer.vertices[i].due = cycle + random_range(straggler_min, straggler_max);
           shading.push_back(buffer.vertices[i]);
         end
       end
@@ -394,7 +423,12 @@ package gwd_core_model_pkg;
         ret_data = random_return();
         ret_data[108] = 1'b1;
         link = LINK_UP;
-        link_epoch = reset_count;
+        // An answer to a restart beat from before the last reset leaves the
+        // core up on its own side only. The GWD must drop it, together with
+        // the credit pulses that follow it.
+        link_epoch = restart_epoch;
+        if (restart_epoch != reset_count && !reset_low)
+          late_answers++;
         answer_cycle = cycle;
         granted = 0;
         received = 0;
@@ -412,6 +446,12 @@ package gwd_core_model_pkg;
         ret_data = random_return();
         ret_data[108] = 1'b1;
         extra_answer_at = -1;
+      end else if (early_answer_delay >= 0 && restart_epoch != reset_count && !reset_low &&
+                   cycle == reset_rise + early_answer_delay) begin
+        // an answer before the first restart beat, which the GWD must drop
+        ret_valid = 1'b1;
+        ret_data = random_return();
+        ret_data[108] = 1'b1;
       end else if (link == LINK_UP && return_credits > 0) begin
         if (chance(return_percent))
           send_return_beat();
@@ -421,6 +461,7 @@ package gwd_core_model_pkg;
       if (stale_pulse_due) begin
         disp_credit = 1'b1;
         stale_pulse_due = 1'b0;
+        stale_pulses++;
       end else if (link == LINK_UP && cycle > answer_cycle && credit_pulses_due > 0) begin
         disp_credit = 1'b1;
         credit_pulses_due--;
@@ -486,6 +527,7 @@ package gwd_core_model_pkg;
       ret_data[107] = random_word() % 2 == 1;
       ret_data[108] = 1'b0;
       ret_valid = 1'b1;
+      stale_beats++;
     endfunction
 
     function void final_check();

@@ -424,7 +424,6 @@ module gwd_inject_tb;
     int worst;
     logic [10:0] prims [$][3];
 
-    process::self().srandom(1);
     run(6);
     rst = 1'b0;
     link_up = '1;

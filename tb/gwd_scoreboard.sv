@@ -48,6 +48,7 @@ package gwd_scoreboard_pkg;
     int prims = 0;
     expected_word last_prim;
     bit collision;
+    bit in_draw [logic [31:0]];
     logic [31:0] low_owner [int];
     int field_draw [256];
 
@@ -63,7 +64,6 @@ package gwd_scoreboard_pkg;
     bit record_cycles = 1'b0;
     longint prim_cycles [$];
     longint last_offer = -1;
-    longint last_match_cycle = -1;
 
     function new();
       foreach (field_draw[f])
@@ -121,6 +121,7 @@ package gwd_scoreboard_pkg;
       prims = 0;
       last_prim = null;
       collision = 1'b0;
+      in_draw.delete();
       low_owner.delete();
     endfunction
 
@@ -130,6 +131,10 @@ package gwd_scoreboard_pkg;
       int low;
 
       index_taken[index] = 1'b1;
+      if (!in_draw.exists(index)) begin
+        in_draw[index] = 1'b1;
+        draw_uses[index]++;
+      end
       field = index[31:24];
       if (field_draw[field] != draw_number) begin
         field_draw[field] = draw_number;
@@ -304,7 +309,6 @@ package gwd_scoreboard_pkg;
           break;
         compare(received[0], expected[0]);
         last_offer = received_offer[0];
-        last_match_cycle = received_cycle[0];
         if (record_cycles && !expected[0].no_prim)
           prim_cycles.push_back(received_cycle[0]);
         words_matched++;
@@ -414,13 +418,22 @@ package gwd_scoreboard_pkg;
       mask_change_cycle.push_back(cycle + 1);
       mask_change_value.push_back(mask);
       truncating = 1'b0;
+      draw_uses.delete();
+      dispatch_count.delete();
     endfunction
 
     function bit done();
       return expected.size() == 0 && received.size() == 0 && !draw_open;
     endfunction
 
+    // No hit crosses a draw, so a draw dispatches each of its indices at
+    // least once, whatever the earlier draws held.
     function void final_check();
+      foreach (draw_uses[index])
+        if (!dispatch_count.exists(index) || dispatch_count[index] < draw_uses[index])
+          fail($sformatf("index %h is in %0d draws but was dispatched %0d times, so a hit crossed a draw",
+                         index, draw_uses[index],
+                         dispatch_count.exists(index) ? dispatch_count[index] : 0));
       if (draw_open)
         fail("the run left a draw open");
       if (received.size() > 0)

@@ -1,5 +1,9 @@
 // GWD top-level testbench
-module gwd_tb;
+module gwd_tb #(
+  // The serial width and wrap margin of the design, as the wrap run expects them
+  parameter int SERIAL_BITS = 16,
+  parameter int WRAP_MARGIN = 256
+);
 
   import gwd_tb_pkg::*;
   import gwd_core_model_pkg::*;
@@ -128,6 +132,7 @@ module gwd_tb;
     logic [127:0] data;
     logic [3:0] keep;
     bit last;
+    int gap = 0;
   endclass
 
   input_word source [$];
@@ -151,6 +156,17 @@ module gwd_tb;
   int sweep_credits = 0;
   int sweep_words = 0;
 
+  // Draws taken before each wrap sweep. In the wrap run every draw opens one
+  // batch, so the count places the serial.
+  int draws_taken = 0;
+  int draws_at_ready = 0;
+  int draws_at_sweep [$];
+  int lanes_taken = 0;
+  bit beats_waiting;
+  bit returns_waiting;
+  bit words_waiting;
+  int busy_sweeps = 0;
+
   // One tick per falling edge. Every model sees the outputs of the edge just
   // passed and sets the inputs for the next one.
   function automatic void tick();
@@ -160,6 +176,8 @@ module gwd_tb;
 
     if (judging)
       check_reset_outputs();
+    if (!reset_low && cycle > reset_rise && ready_rise <= reset_rise && idx_ready === 1'b1)
+      ready_rise = cycle;
 
     drive_index();
 
@@ -201,12 +219,27 @@ module gwd_tb;
         fail($sformatf("disp%0d_valid, disp%0d_data or ret%0d_credit not 0 in reset", c, c, c));
   endfunction
 
-  // A stretch of 128 or more cycles with idx_ready low while words wait is
-  // taken as a tag sweep. Dispatch, returns and injection must go on in it.
+  // A stretch of 128 or more cycles with idx_ready low is taken as a tag sweep.
+  // Dispatch, returns and injection must go on in it wherever work for them
+  // was waiting when it began. In the wrap run every lane taken is a new
+  // vertex, so lanes taken and vertices dispatched tell whether beats wait.
   function automatic void watch_sweep();
     if (near_reset() || cycle <= reset_rise + 140)
       return;
-    if (idx_ready === 1'b0 && (offering || source.size() > 0)) begin
+    if (idx_ready === 1'b0) begin
+      if (low_cycles == 0) begin
+        int dispatched;
+        int held;
+        dispatched = 0;
+        held = 0;
+        foreach (cores[c]) begin
+          dispatched += cores[c].vertices_taken;
+          held += cores[c].outstanding();
+        end
+        beats_waiting = lanes_taken > dispatched;
+        returns_waiting = held > 0;
+        words_waiting = board.expected.size() > 0;
+      end
       low_cycles++;
       for (int c = 0; c < CORES; c++) begin
         if (disp_valid[c] === 1'b1)
@@ -220,11 +253,20 @@ module gwd_tb;
     end
     if (low_cycles >= 128) begin
       sweeps++;
-      $display("sweep %0d: %0d cycles up to cycle %0d, %0d dispatch beats, %0d return credits, %0d tiler words",
-               sweeps, low_cycles, cycle, sweep_beats, sweep_credits, sweep_words);
-      if (sweep_beats == 0 || sweep_credits == 0 || sweep_words == 0)
-        fail($sformatf("sweep ending at cycle %0d: dispatch, returns or injection stopped", cycle));
+      draws_at_sweep.push_back(draws_at_ready);
+      busy_sweeps += beats_waiting && returns_waiting && words_waiting;
+      $display("sweep %0d: %0d cycles up to cycle %0d, %0d draws taken before it, %0d dispatch beats, %0d return credits, %0d tiler words",
+               sweeps, low_cycles, cycle, draws_at_ready, sweep_beats, sweep_credits, sweep_words);
+      if ((beats_waiting && sweep_beats == 0) || (returns_waiting && sweep_credits == 0) ||
+          (words_waiting && sweep_words == 0))
+        fail($sformatf("sweep ending at cycle %0d: %s%s%s stopped", cycle,
+                       beats_waiting && sweep_beats == 0 ? "dispatch " : "",
+                       returns_waiting && sweep_credits == 0 ? "returns " : "",
+                       words_waiting && sweep_words == 0 ? "injection " : ""));
+      check_wrap_point();
     end
+    if (idx_ready === 1'b1)
+      draws_at_ready = draws_taken;
     low_cycles = 0;
     sweep_beats = 0;
     sweep_credits = 0;
@@ -233,6 +275,10 @@ module gwd_tb;
 
   function automatic void drive_index();
     if (!offering && source.size() > 0 && judging) begin
+      if (source_gap == 0 && source[0].gap > 0) begin
+        source_gap = source[0].gap;
+        source[0].gap = 0;
+      end
       if (source_gap > 0) begin
         source_gap--;
       end else begin
@@ -251,6 +297,11 @@ module gwd_tb;
         board.take(current.cfg, current.data, current.keep, current.last);
         offering = 1'b0;
         words_taken++;
+        if (!current.cfg && current.last)
+          draws_taken++;
+        if (!current.cfg)
+          for (int l = 0; l < 4 && current.keep[l]; l++)
+            lanes_taken++;
         last_progress = cycle;
         source_gap = usually(100 - source_idle_percent, 0, 1, source_idle_max);
       end else if (idx_ready !== 1'b0 && judging) begin
@@ -375,8 +426,9 @@ module gwd_tb;
     int beats;
     beats = 0;
     foreach (cores[c]) begin
-      $display("core %0d: %0d batches, %0d vertices, %0d beats, %0d vertices in the core, %0d return credits, %0d dispatch credits",
+      $display("core %0d: %0d batches, %0d vertices, %0d beats, %0d restart beats, %0d stale pulses, %0d stale beats, %0d vertices in the core, %0d return credits, %0d dispatch credits",
                c, cores[c].batches_taken, cores[c].vertices_taken, cores[c].beats_taken,
+               cores[c].restarts_seen, cores[c].stale_pulses, cores[c].stale_beats,
                cores[c].outstanding(), cores[c].return_credits, cores[c].granted - cores[c].received);
       beats += cores[c].beats_taken;
     end
@@ -804,6 +856,27 @@ module gwd_tb;
     send_config(TOPOLOGY_STRIP, 1, 1, 8'hff, 8'hd2);
     add_sequence(field, 0, 80);
     send_draw(GROUPS_FULL, CLOSE_LAST);
+
+    // Lists of two primitives, one primitive a batch, each in a group of
+    // three, and then one or two indices with idx_last. The last batch opens
+    // in the step that ends the draw, so two batches close in one cycle and
+    // the second holds no primitive. With three batches a draw, the last
+    // batches step through every ring position, each used before by a batch
+    // that did not end its draw.
+    send_config(TOPOLOGY_LIST, 32, 1, 8'hff, 8'hd3);
+    for (int d = 0; d < 128; d++) begin
+      field = next_field();
+      for (int p = 0; p < 2; p++) begin
+        for (int l = 0; l < 3; l++)
+          lanes[l] = make_index(field, 3 * p + l);
+        lanes[3] = random_word();
+        send_group(lanes, 3, 1'b0);
+      end
+      lanes[0] = make_index(field, 6);
+      lanes[1] = make_index(field, 7);
+      send_group(lanes, random_range(1, 2), 1'b1);
+      wait_source(16);
+    end
     wait_idle(40000);
   endtask
 
@@ -987,6 +1060,25 @@ module gwd_tb;
     run_cycles(2500);
     set_tiler(READY_ALWAYS, 100);
     wait_idle(30000);
+
+    // A fifth of the vertices take 600 cycles or more, so the head waits on
+    // one vertex while later batches, and the next uses of its ring position,
+    // return around it. A ready bit set by another slot, or left over from the
+    // ring position's last use, would release the primitive early. Batches of
+    // eight separate triangles put three vertices in every bank, and the draw
+    // passes the ring five times.
+    foreach (cores[c]) begin
+      cores[c].straggler_percent = 20;
+      cores[c].straggler_min = 600;
+      cores[c].straggler_max = 1200;
+    end
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 8, 8'hff, 8'h08);
+    add_sequence(field, 0, 3 * 8 * 64 * 5);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+    wait_idle(30000);
+    foreach (cores[c])
+      cores[c].straggler_percent = 0;
   endtask
 
   // repeated indices within and across groups and draws
@@ -1049,6 +1141,22 @@ module gwd_tb;
       end
     end
 
+    // The first group of each draw repeats the newest indices of the draw
+    // before it. Cuts at three vertices give that draw one to eight batches, so
+    // its last serial takes every value modulo REUSE_BATCHES, and the repeats
+    // must still be dispatched again.
+    for (int round = 0; round < 16; round++) begin
+      int count;
+      field = next_field();
+      count = 3 * (round % 8 + 1);
+      send_config(TOPOLOGY_LIST, 3, 32, 8'hff, 8'(136 + round % 8));
+      add_sequence(field, 0, count);
+      send_draw(GROUPS_FULL, CLOSE_LAST);
+      for (int k = 1; k <= 6 && k <= count; k++)
+        pending.push_back(make_index(field, count - k));
+      send_draw(GROUPS_FULL, CLOSE_LAST);
+    end
+
     // indices that share tag sets, so entries are evicted
     for (int round = 0; round < 4; round++) begin
       field = next_field();
@@ -1071,6 +1179,9 @@ module gwd_tb;
     cores[3].stale_traffic = 1'b1;
     cores[6].stale_traffic = 1'b1;
     cores[1].extra_answer_at = 300;
+    // core 2 answers in the tag sweep after each reset, as to a restart beat from
+    // before it
+    cores[2].early_answer_delay = 60;
     start(4);
 
     // traffic, then a reset of the minimum length in the middle of it
@@ -1254,42 +1365,452 @@ module gwd_tb;
     wait_idle(40000);
   endtask
 
-  // Run for a bench that shortens the batch serial. Twenty draws on their own
-  // tag sets follow every sweep in the same order, so a tag left over from
-  // before a wrap would meet its old serial again and bring back a slot that
-  // has since been reused. Every draw shares one draw field and one tag.
+  // The first batch of every draw takes the previous serial plus REUSE_BATCHES,
+  // and the serial starts at 0 after reset and after each sweep. With one batch
+  // a draw, the draw that opens the serial 2^SERIAL_BITS - WRAP_MARGIN is the
+  // one that starts the drain, and at most six words behind it are still taken.
+  function automatic int wrap_draw();
+    return ((1 << SERIAL_BITS) - WRAP_MARGIN + REUSE_BATCHES - 1) / REUSE_BATCHES;
+  endfunction
+
+  function automatic void check_wrap_point();
+    int since;
+    since = draws_at_sweep[$] - (draws_at_sweep.size() > 1 ? draws_at_sweep[$-1] : 0);
+    if (since < wrap_draw() || since > wrap_draw() + 6)
+      fail($sformatf("wrap sweep %0d came after %0d one-batch draws, expected %0d to %0d (serial %0d to %0d)",
+                     sweeps, since, wrap_draw(), wrap_draw() + 6, REUSE_BATCHES * wrap_draw(),
+                     REUSE_BATCHES * (wrap_draw() + 6)));
+  endfunction
+
+  // one-group list draw, so that it opens exactly one batch
+  function automatic void send_short_draw(logic [31:0] first, logic [31:0] second,
+                                          logic [31:0] third);
+    logic [31:0] lanes [4];
+    lanes[0] = first;
+    lanes[1] = second;
+    lanes[2] = third;
+    lanes[3] = random_word();
+    send_group(lanes, 3, 1'b1);
+  endfunction
+
+  function automatic logic [31:0] marker_index(logic [7:0] field, int draw, int lane);
+    return make_index(field, 3 * draw + lane);
+  endfunction
+
+  function automatic bit markers_dispatched(logic [7:0] field, int markers);
+    for (int m = 0; m < markers; m++)
+      for (int l = 0; l < 3; l++)
+        if (!dispatch_count.exists(marker_index(field, m, l)) ||
+            dispatch_count[marker_index(field, m, l)] < 2)
+          return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The serial is pushed to its wrap with empty draws, one batch a word. Marker
+  // draws in tag sets 0 to 119 are taken around the threshold, so some are
+  // looked up with the last serials and some in the drain. After the sweep, 70
+  // draws in sets 120 to 127 reopen every ring position and overwrite vertices
+  // 0 to 2 of each, and then the markers come back. Every marker index must be
+  // dispatched again, since no hit crosses a draw, and a tag that outlived the
+  // sweep would bring back a slot that now holds a filler vertex.
   task automatic run_wrap();
+    localparam int LEAD = 32;
+    localparam int MARKERS = 40;
+    localparam int FILLERS = 70;
     logic [7:0] field;
+    logic [7:0] filler_field;
+    int rounds;
+    int queued;
+    int target;
     int seen;
-    set_cores(150, 250, 3);
+    longint began;
+    longint round_limit;
+
+    set_cores(40, 120, 3);
+    foreach (cores[c])
+      cores[c].credits = 4;
     set_tiler(READY_RANDOM, 90);
     start(8);
-    field = next_field();
+    rounds = SERIAL_BITS > 12 ? 2 : 3;
+    round_limit = 3 * wrap_draw() + 6000;
     watch_sweeps = 1'b1;
-    for (int round = 0; round < 3; round++) begin
+    queued = 0;
+    send_config(TOPOLOGY_LIST, 32, 32, 8'hff, 8'h5e);
+
+    for (int round = 0; round < rounds; round++) begin
+      field = next_field();
+      filler_field = next_field();
       seen = sweeps;
-      for (int set = 0; set < 20; set++) begin
-        send_config(set % 3, 32, 32, 8'hff, 8'h5e);
-        for (int k = 0; k < 12; k++)
-          pending.push_back(make_index(field, 4 * set + k % 4));
-        send_draw(GROUPS_FULL, CLOSE_LAST);
-        wait_source(8);
+      target = (round == 0 ? 0 : draws_at_sweep[$]) + wrap_draw() - LEAD;
+      while (queued < target) begin
+        send_raw(random_wide(), 4'b0000, 1'b1);
+        queued++;
       end
+      for (int m = 0; m < MARKERS; m++) begin
+        send_short_draw(marker_index(field, m, 0), marker_index(field, m, 1),
+                        marker_index(field, m, 2));
+        queued++;
+      end
+      for (int i = 0; i < 8; i++) begin
+        send_raw(random_wide(), 4'b0000, 1'b1);
+        queued++;
+      end
+
+      began = cycle;
       while (sweeps == seen) begin
-        send_config(TOPOLOGY_STRIP, 32, 32, 8'hff, 8'h5e);
-        add_sequence(field, 80 + random_range(0, 40), 8);
-        send_draw(GROUPS_FULL, CLOSE_LAST);
-        wait_source(8);
-        if (cycle > 60000) begin
-          fail("no serial wrap sweep seen");
+        if (source.size() < 8) begin
+          send_raw(random_wide(), 4'b0000, 1'b1);
+          queued++;
+        end
+        step();
+        if (cycle - began > round_limit) begin
+          fail($sformatf("no wrap sweep within %0d cycles of round %0d (%0d draws taken, %0d queued)",
+                         round_limit, round, draws_taken, queued));
           return;
         end
       end
+      $display("wrap round %0d: sweep after %0d cycles", round, cycle - began);
+
+      for (int f = 0; f < FILLERS; f++) begin
+        logic [31:0] filler [3];
+        for (int l = 0; l < 3; l++)
+          filler[l] = make_index(filler_field, 128 * (3 * f + l + 1) + 120 + (3 * f + l) % 8);
+        send_short_draw(filler[0], filler[1], filler[2]);
+        queued++;
+      end
+      for (int m = 0; m < MARKERS; m++) begin
+        send_short_draw(marker_index(field, m, 0), marker_index(field, m, 1),
+                        marker_index(field, m, 2));
+        queued++;
+      end
+      wait_source(0);
+      began = cycle;
+      while (!markers_dispatched(field, MARKERS) && cycle - began < 3000)
+        step();
+      for (int m = 0; m < MARKERS; m++)
+        for (int l = 0; l < 3; l++) begin
+          logic [31:0] index;
+          index = marker_index(field, m, l);
+          if (!dispatch_count.exists(index) || dispatch_count[index] != 2)
+            fail($sformatf("wrap round %0d: marker index %h dispatched %0d times, sent in two draws",
+                           round, index, dispatch_count.exists(index) ? dispatch_count[index] : 0));
+        end
+      wait_idle(20000);
     end
-    wait_idle(20000);
     watch_sweeps = 1'b0;
-    if (sweeps < 3)
-      fail($sformatf("%0d wrap sweeps seen, expected 3", sweeps));
+    if (sweeps < rounds)
+      fail($sformatf("%0d wrap sweeps seen, expected %0d", sweeps, rounds));
+    if (busy_sweeps == 0)
+      fail("no wrap sweep began with dispatch, returns and injection all waiting");
+  endtask
+
+  // Model findings, each at the ports.
+
+  // Hold tile_ready low until the ring batch that first held the index has
+  // started again and its new vertices have had time to come back.
+  task automatic hold_until_reopened(logic [31:0] index, string what);
+    longint began;
+    logic [5:0] batch;
+    int starts;
+    int opened;
+    began = cycle;
+    while (!first_slot.exists(index)) begin
+      step();
+      if (cycle - began > 5000) begin
+        fail($sformatf("%s: index %h never dispatched", what, index));
+        set_tiler(READY_RANDOM, 90);
+        return;
+      end
+    end
+    batch = first_slot[index][10:5];
+    starts = batch_starts[batch];
+    opened = 0;
+    foreach (batch_starts[b])
+      opened -= batch_starts[b];
+    while (batch_starts[batch] == starts) begin
+      step();
+      if (cycle - began > 15000) begin
+        foreach (batch_starts[b])
+          opened += batch_starts[b];
+        fail($sformatf("%s: ring batch %0d of index %h did not start again with tile_ready low (%0d batches started in the hold)",
+                       what, batch, index, opened));
+        set_tiler(READY_RANDOM, 90);
+        return;
+      end
+    end
+    $display("%s: ring batch %0d of index %h started again %0d cycles into the hold", what, batch,
+             index, cycle - began);
+    run_cycles(400);
+    set_tiler(READY_RANDOM, 90);
+  endtask
+
+  // Every word taken and every primitive delivered but the given number of
+  // the newest, which the scoreboard or the GWD cannot complete yet.
+  task automatic wait_delivered(int left);
+    longint began;
+    began = cycle;
+    while (source.size() > 0 || offering || board.expected.size() > left) begin
+      step();
+      if (cycle - began > 5000) begin
+        fail("the words before a hold were not delivered");
+        return;
+      end
+    end
+    run_cycles(20);
+  endtask
+
+  function automatic void expect_dispatches(logic [31:0] index, int count, string what);
+    int seen;
+    seen = dispatch_count.exists(index) ? dispatch_count[index] : 0;
+    if (seen != count)
+      fail($sformatf("%s: index %h dispatched %0d times, expected %0d", what, index, seen, count));
+  endfunction
+
+  function automatic int vertices_dispatched();
+    int count;
+    count = 0;
+    foreach (cores[c])
+      count += cores[c].vertices_taken;
+    return count;
+  endfunction
+
+  // A second reset falls between the first restart beat and its answers, so
+  // every core answers that beat only after the second reset. Each core also
+  // sends an answer 5 to 10 cycles before each first restart beat. The GWD
+  // must drop all of these, pulse no return credit and count no dispatch
+  // credit until each core answers the restart beat sent after the second
+  // reset. Two dispatch credits a core make a counted stale pulse show as a
+  // beat without a credit.
+  task automatic findings_restart();
+    logic [7:0] field;
+    longint began;
+    bit up;
+    set_cores(30, 90, 3);
+    set_tiler(READY_RANDOM, 90);
+    foreach (cores[c]) begin
+      cores[c].answer_min = 20 + 5 * c;
+      cores[c].answer_max = 20 + 5 * c;
+      cores[c].early_answer_delay = 126 + c % 6;
+      cores[c].credits = 2;
+      cores[c].accept_min = 20;
+      cores[c].accept_max = 30;
+    end
+    start(4);
+
+    for (int round = 0; round < 2; round++) begin
+      began = cycle;
+      while (cores[CORES - 1].restarts_seen == round) begin
+        step();
+        if (cycle - began > 1000) begin
+          fail("restart finding: no restart beat");
+          return;
+        end
+      end
+      foreach (cores[c]) begin
+        longint lead;
+        lead = cores[c].last_restart - (reset_rise + cores[c].early_answer_delay);
+        if (lead < 5 || lead > 10)
+          fail($sformatf("restart finding: core %0d answered %0d cycles before the first restart beat, not 5 to 10",
+                         c, lead));
+      end
+      if (round == 0) begin
+        run_cycles(8);
+        pulse_reset(4);
+      end
+    end
+
+    foreach (cores[c])
+      if (cores[c].late_answers != 1)
+        fail($sformatf("restart finding: core %0d sent %0d answers after the second reset to the beat before it",
+                       c, cores[c].late_answers));
+    began = cycle;
+    up = 1'b0;
+    while (!up) begin
+      step();
+      up = 1'b1;
+      foreach (cores[c])
+        if (!cores[c].link_current())
+          up = 1'b0;
+      if (cycle - began > 200) begin
+        fail("restart finding: links not up after the second restart beat");
+        break;
+      end
+    end
+
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 32, 8'hff, 8'ha1);
+    add_mesh(field, 16, 4);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+    wait_idle(30000);
+    foreach (cores[c]) begin
+      cores[c].answer_min = 2;
+      cores[c].answer_max = 40;
+      cores[c].early_answer_delay = -1;
+    end
+    set_cores(30, 90, 3);
+  endtask
+
+  // A strip hits an index 7 batches back in lane 0 of the group (B, B, B, n),
+  // and a primitive-limit cut inside the group puts a later repeat 8 batches
+  // from the hit, so that repeat must allocate B again. tile_ready goes low
+  // once the batch whose retirement frees B's first batch has been
+  // delivered, and a list of one primitive a batch then takes the ring round
+  // to that batch. A primitive stays in the fetch stage until it is released,
+  // so with tile_ready low no later batch retires. The hold starts on the
+  // first index of the second batch after the freeing one. The GWD writes a
+  // primitive's entry only once the next one is known, and a batch retires
+  // only after the next batch has closed.
+  task automatic findings_repeat();
+    logic [7:0] field;
+    logic [31:0] repeated;
+    logic [31:0] positions [$];
+    int hit_position;
+    int group_position;
+    int hold_position;
+    int fresh;
+    for (int limit = 1; limit <= 3; limit++) begin
+      field = next_field();
+      repeated = make_index(field, 100);
+      hit_position = limit == 1 ? 5 : (limit == 2 ? 3 : 4);
+      group_position = limit == 1 ? 12 : (limit == 2 ? 16 : 24);
+      hold_position = limit == 1 ? 16 : (limit == 2 ? 25 : 36);
+      positions.delete();
+      fresh = 0;
+      for (int k = 0; k < group_position + 16; k++)
+        if (k == hit_position || (k >= group_position && k < group_position + 3)) begin
+          positions.push_back(repeated);
+        end else begin
+          positions.push_back(make_index(field, fresh));
+          fresh++;
+        end
+
+      send_config(TOPOLOGY_STRIP, 32, limit, 8'hff, 8'(8'hb0 + limit));
+      for (int k = 0; k < hold_position; k++)
+        pending.push_back(positions[k]);
+      send_draw(GROUPS_FULL, CLOSE_CONFIG);
+      wait_delivered(1);
+      set_tiler(READY_NEVER, 0);
+      for (int k = hold_position; k < positions.size(); k++)
+        pending.push_back(positions[k]);
+      send_draw(GROUPS_FULL, CLOSE_LAST);
+
+      field = next_field();
+      send_config(TOPOLOGY_LIST, 32, 1, 8'hff, 8'(8'hb8 + limit));
+      add_sequence(field, 0, 3 * 72);
+      send_draw(GROUPS_FULL, CLOSE_LAST);
+      hold_until_reopened(repeated, $sformatf("repeat finding, primitive limit %0d", limit));
+      wait_idle(30000);
+      expect_dispatches(repeated, 2, $sformatf("repeat finding, primitive limit %0d", limit));
+    end
+  endtask
+
+  // Group 1 allocates x, group 2 allocates two indices in x's tag set, so
+  // both ways are replaced, and group 3 looks x up, once right behind group 2
+  // and once after a one-cycle bubble. x must be allocated again both times.
+  // At vertex limit 6 that seventh new vertex puts the last index in a batch
+  // of its own, so the draw ends with a no_prim word.
+  task automatic findings_bypass();
+    logic [7:0] field;
+    logic [31:0] lanes [4];
+    logic [31:0] x;
+    int splits;
+    field = next_field();
+    x = make_index(field, 5);
+    for (int bubble = 0; bubble < 2; bubble++) begin
+      wait_idle(5000);
+      splits = board.either_split;
+      set_tiler(READY_ALWAYS, 100);
+      send_config(TOPOLOGY_LIST, 6, 32, 8'hff, 8'hc0);
+      lanes[0] = x;
+      lanes[1] = make_index(field, 1);
+      lanes[2] = random_word();
+      lanes[3] = random_word();
+      send_group(lanes, 2, 1'b0);
+      lanes[0] = make_index(field, 5 + 128);
+      lanes[1] = make_index(field, 5 + 256);
+      send_group(lanes, 2, 1'b0);
+      lanes[0] = x;
+      lanes[1] = make_index(field, 2);
+      send_group(lanes, 2, 1'b0);
+      source[$].gap = bubble;
+      lanes[0] = make_index(field, 3);
+      send_group(lanes, 1, 1'b1);
+      wait_idle(5000);
+      expect_dispatches(x, 2 * (bubble + 1), $sformatf("bypass finding, bubble %0d", bubble));
+      if (board.either_split != splits + 1)
+        fail($sformatf("bypass finding, bubble %0d: the draw ended on its last primitive, expected a no_prim word after it",
+                       bubble));
+    end
+    set_tiler(READY_RANDOM, 90);
+  endtask
+
+  // grid of quads, vertices in the order corner, right, below, right,
+  // diagonal, below
+  function automatic void add_grid(logic [7:0] field, int columns, int rows);
+    int corner;
+    int stride;
+    stride = columns + 1;
+    for (int r = 0; r < rows; r++)
+      for (int c = 0; c < columns; c++) begin
+        corner = r * stride + c;
+        pending.push_back(make_index(field, corner));
+        pending.push_back(make_index(field, corner + 1));
+        pending.push_back(make_index(field, corner + stride));
+        pending.push_back(make_index(field, corner + 1));
+        pending.push_back(make_index(field, corner + stride + 1));
+        pending.push_back(make_index(field, corner + stride));
+      end
+  endfunction
+
+  // Rows of 256 quads map the shared vertices of neighbouring quads into one
+  // tag set. The reference model gives 1,028 new vertices for two rows with
+  // the new entry in the empty or older way, and 1,788 with the second
+  // allocation of a cycle always in way 1.
+  task automatic findings_long_rows();
+    logic [7:0] field;
+    int earlier;
+    int count;
+    wait_idle(5000);
+    earlier = vertices_dispatched();
+    field = next_field();
+    send_config(TOPOLOGY_LIST, 32, 32, 8'hff, 8'hd0);
+    add_grid(field, 256, 2);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+    wait_idle(30000);
+    count = vertices_dispatched() - earlier;
+    $display("long rows: %0d vertices dispatched for %0d primitives", count, 2 * 2 * 256);
+    if (count != 1028)
+      fail($sformatf("long rows finding: %0d vertices dispatched, full reuse gives 1028", count));
+  endtask
+
+  // Fan at vertex limit 1. With the cut made before a new vertex that would
+  // pass the limit, the centre would hit 7 batches back in the full open
+  // batch of group 3 and three cuts would follow it. With the cut right after
+  // the vertex that fills a batch, the centre misses there and is
+  // dispatched a second time.
+  task automatic findings_fan();
+    logic [7:0] field;
+    logic [31:0] centre;
+    wait_idle(5000);
+    field = next_field();
+    centre = make_index(field, 0);
+    send_config(TOPOLOGY_FAN, 1, 32, 8'hff, 8'he0);
+    pending.push_back(centre);
+    add_sequence(field, 1, 7);
+    repeat (2)
+      pending.push_back(make_index(field, 7));
+    add_sequence(field, 8, 3);
+    send_draw(GROUPS_FULL, CLOSE_LAST);
+    wait_idle(5000);
+    expect_dispatches(centre, 2, "fan finding");
+  endtask
+
+  task automatic run_findings();
+    findings_restart();
+    findings_repeat();
+    findings_bypass();
+    findings_long_rows();
+    findings_fan();
   endtask
 
   initial begin
@@ -1321,6 +1842,7 @@ module gwd_tb;
       "review": run_review();
       "random": run_random(120);
       "wrap": run_wrap();
+      "findings": run_findings();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run("");

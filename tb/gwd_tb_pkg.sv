@@ -6,6 +6,7 @@ package gwd_tb_pkg;
   localparam int SLOTS = WINDOW_BATCHES * 32;
   localparam int RETURN_CREDITS = 8;
   localparam int RESTART_REPEAT = 256;
+  localparam int REUSE_BATCHES = 8;
   localparam int ERROR_LIMIT = 20;
 
   // run state
@@ -19,6 +20,9 @@ package gwd_tb_pkg;
   longint reset_fall = -1000;
   longint reset_rise = -1000;
   bit reset_low = 1'b0;
+
+  // first cycle after the last reset with idx_ready at 1, the end of the tag sweep
+  longint ready_rise = -1;
 
   function automatic void fail(string message);
     error_count++;
@@ -123,6 +127,12 @@ package gwd_tb_pkg;
   longint mask_change_cycle [$];
   logic [7:0] mask_change_value [$];
   bit index_taken [logic [31:0]];
+  int dispatch_count [logic [31:0]];
+  int draw_uses [logic [31:0]];
+
+  // first slot that dispatch gave each index, and batch starts per ring batch
+  logic [10:0] first_slot [logic [31:0]];
+  int batch_starts [WINDOW_BATCHES];
 
   // Cores a batch of this draw field may start on at this cycle: the mask at
   // the start of its draw or any mask taken since.
