@@ -20,6 +20,8 @@ READY_LATENCY = 6
 
 LIST, STRIP, FAN = 0, 1, 2
 
+WAY_RULES = ("ports", "oldest", "order")
+
 
 # input words
 
@@ -157,6 +159,12 @@ class Batch:
 
 
 @dataclass
+class Allocation:
+    entry: Entry
+    first_in_step: bool
+
+
+@dataclass
 class GroupRecord:
     lookups: int
     new: int = 0
@@ -167,9 +175,11 @@ class Distributor:
     """Lookup, both batch cuts and primitive assembly, one internal group at a time."""
 
     def __init__(self, reuse_batches: int = REUSE_BATCHES, serial_bits: int = SERIAL_BITS,
-                 wrap_margin: int = WRAP_MARGIN, replace_oldest: bool = False) -> None:
+                 wrap_margin: int = WRAP_MARGIN, way_rule: str = "ports") -> None:
+        if way_rule not in WAY_RULES:
+            raise ValueError(f"unknown way rule {way_rule}")
         self.reuse = reuse_batches
-        self.replace_oldest = replace_oldest
+        self.way_rule = way_rule
         self.serials = 1 << serial_bits
         self.threshold = self.serials - wrap_margin
         self.config = Config()
@@ -185,6 +195,7 @@ class Distributor:
         self.recent: list[tuple[int, int]] = []
         self.centre = (0, 0)
         self.prim_num = 0
+        self.draw_first_batch = 0
 
     def feed(self, words: Iterable[Word]) -> None:
         for word in words:
@@ -211,6 +222,7 @@ class Distributor:
         self.recent = []
         self.centre = (0, 0)
         self.prim_num = 0
+        self.draw_first_batch = len(self.batches)
 
     # The input stage repacks a fan into groups of the centre and three new
     # indices, so the centre is looked up again in every group. The first
@@ -237,15 +249,19 @@ class Distributor:
 
     def lookup_group(self, indices: list[int], last: bool, centre_lane: bool = False) -> None:
         record = GroupRecord(len(indices))
-        allocations: list[Entry] = []
+        allocations: list[Allocation] = []
         taken: list[tuple[int, Entry]] = []
+        step_new = 0
         for lane, index in enumerate(indices):
             if self.open is None:
                 self.open_batch(record)
             entry = self.lookup(index, taken)
             if entry is None:
                 entry = Entry(index, self.serial, self.open.number)
-                allocations.append(entry)
+                if step_new == 2:
+                    step_new = 0
+                allocations.append(Allocation(entry, step_new == 0))
+                step_new += 1
                 self.open.vertices += 1
                 record.new += 1
             taken.append((index, entry))
@@ -253,10 +269,11 @@ class Distributor:
                 self.centre = (entry.batch, index)
             else:
                 self.add_position((entry.batch, index))
-            self.cut_at_limits()
+            if self.cut_at_limits():
+                step_new = 0
         self.write_tags(allocations)
         if last:
-            self.end_draw(record, bool(indices))
+            self.end_draw(record)
         self.groups.append(record)
         if self.serial >= self.threshold:
             self.wrap()
@@ -280,22 +297,40 @@ class Distributor:
     def live(self, entry: Entry) -> bool:
         return self.age(entry) < self.reuse
 
-    # The plan writes the first allocation of a cycle into way 0 and the
-    # second into way 1. The other choice writes the way with the older
-    # entry, and a second allocation of one set in one group the other way.
-    def write_tags(self, allocations: list[Entry]) -> None:
-        written: dict[int, set[int]] = {}
-        for number, entry in enumerate(allocations):
+    # A group allocates in L2 steps of at most two new vertices, and a cut
+    # ends a step. The first allocation of a step takes the empty or older
+    # way of its set, or the other way from the group's last allocation to
+    # that set. The second always takes the other way from the first, because
+    # each way macro has one write port. Rule "oldest" ignores the ports, and
+    # rule "order" is the plan's way 0 then way 1 by allocation order.
+    def write_tags(self, allocations: list[Allocation]) -> None:
+        group_ways: dict[int, int] = {}
+        used: dict[int, set[int]] = {}
+        first_way = 0
+        for number, allocation in enumerate(allocations):
+            entry = allocation.entry
             tag_set = entry.index % TAG_SETS
             ways = self.tags.setdefault(tag_set, [None] * TAG_WAYS)
-            if not self.replace_oldest:
-                ways[number % TAG_WAYS] = entry
-                continue
-            used = written.setdefault(tag_set, set())
-            choices = [way for way in range(TAG_WAYS) if way not in used] or list(range(TAG_WAYS))
-            way = max(choices, key=lambda w: self.serials if ways[w] is None else self.age(ways[w]))
+            if self.way_rule == "order":
+                way = number % TAG_WAYS
+            elif self.way_rule == "oldest":
+                free = [w for w in range(TAG_WAYS) if w not in used.get(tag_set, set())]
+                way = max(free or range(TAG_WAYS), key=lambda w: self.way_age(ways[w]))
+            elif allocation.first_in_step:
+                if tag_set in group_ways:
+                    way = 1 - group_ways[tag_set]
+                else:
+                    way = max(range(TAG_WAYS), key=lambda w: self.way_age(ways[w]))
+                first_way = way
+            else:
+                way = 1 - first_way
             ways[way] = entry
-            used.add(way)
+            group_ways[tag_set] = way
+            used.setdefault(tag_set, set()).add(way)
+
+    # An empty way counts as the oldest, and a tie goes to way 0.
+    def way_age(self, entry: Entry | None) -> int:
+        return self.serials if entry is None else self.age(entry)
 
     def add_position(self, vertex: tuple[int, int]) -> None:
         k = self.count
@@ -329,16 +364,19 @@ class Distributor:
         self.open.closed_by = len(self.groups)
         self.open = None
 
-    def cut_at_limits(self) -> None:
+    def cut_at_limits(self) -> bool:
         batch = self.open
         if batch.vertices >= self.draw.vertex_limit or len(batch.prims) >= self.draw.prim_limit:
             self.close_open()
             self.serial = (self.serial + 1) % self.serials
+            return True
+        return False
 
-    # The end goes with the batch of the draw's last lookup, also when that
-    # lookup closed it at a limit. Otherwise an empty batch carries it.
-    def end_draw(self, record: GroupRecord, had_lanes: bool) -> None:
-        if self.open is None and had_lanes:
+    # The end goes with the draw's last batch, also when a cut has closed it
+    # and the draw ends with an empty group or a configuration packet. Only a
+    # draw with no lookup at all opens an empty batch to carry it.
+    def end_draw(self, record: GroupRecord) -> None:
+        if self.open is None and len(self.batches) > self.draw_first_batch:
             last_batch = self.batches[-1]
         else:
             if self.open is None:
@@ -419,7 +457,7 @@ class PerfResult:
 
 def estimate(words: list[Word], round_trip: int = 100, window: int = WINDOW_BATCHES,
              reuse_batches: int = REUSE_BATCHES, staging_batches: int = 16,
-             replace_oldest: bool = False) -> PerfResult:
+             way_rule: str = "ports") -> PerfResult:
     """Times each group and batch against the pipeline limits, in stream order.
 
     The lookup takes one group a cycle, and two for a group of more than two
@@ -429,7 +467,7 @@ def estimate(words: list[Word], round_trip: int = 100, window: int = WINDOW_BATC
     round trip. One primitive a cycle enters the tiler, in order. A batch
     opens only when the batch window - reuse_batches - 1 before it has retired.
     """
-    distributor = Distributor(reuse_batches, replace_oldest=replace_oldest)
+    distributor = Distributor(reuse_batches, way_rule=way_rule)
     distributor.feed(words)
     batches = distributor.batches
     closing: dict[int, list[Batch]] = {}
@@ -507,8 +545,9 @@ def main(argv: list[str] | None = None) -> int:
                       help="quads in a row; several values give one line each")
     perf.add_argument("--round-trip", type=int, default=100, help="core round trip in cycles")
     perf.add_argument("--window", type=int, default=WINDOW_BATCHES, help="WINDOW_BATCHES")
-    perf.add_argument("--replace-oldest", action="store_true",
-                      help="write a new tag into the older way instead of by allocation order")
+    perf.add_argument("--way-rule", choices=WAY_RULES, default="ports",
+                      help="ports: the block's rule; oldest: older way without the write ports; "
+                           "order: way 0 then way 1 by allocation order")
 
     mesh = commands.add_parser("mesh", help="write a grid mesh as index words")
     mesh.add_argument("--rows", type=int, default=8)
@@ -542,7 +581,7 @@ def main(argv: list[str] | None = None) -> int:
         print("rows  row_length  prims  new/prim  prims/cycle")
         for row_length in args.row_length:
             result = estimate(grid_mesh(args.rows, row_length), args.round_trip, args.window,
-                              replace_oldest=args.replace_oldest)
+                              way_rule=args.way_rule)
             print(f"{args.rows:4d}  {row_length:10d}  {result.prims:5d}  {result.new_per_prim:8.3f}"
                   f"  {result.rate:11.3f}")
         return 0

@@ -24,6 +24,10 @@ def draw(indices, topology=LIST, vertex_limit=32, prim_limit=32, tag=0, end_with
     return words
 
 
+def way_indices(distributor, tag_set):
+    return [entry and entry.index for entry in distributor.tags[tag_set]]
+
+
 def prims(words):
     return [(w.vertices, w.prim_num, w.no_prim, w.draw_end) for w in model.expected_stream(words)]
 
@@ -109,7 +113,28 @@ def test_limit_reached_on_last_index_carries_the_end():
 
 def test_empty_last_group_after_a_full_batch():
     stream = prims(draw([0, 1, 2] * 32, end_with_empty=True))
-    assert stream[-2:] == [((0, 1, 2), 31, False, False), ((0, 0, 0), 0, True, True)]
+    assert stream[-1] == ((0, 1, 2), 31, False, True)
+    assert len(stream) == 32
+
+
+def test_configuration_packet_after_a_full_batch():
+    words = [config_word(LIST)] + [group_word([0, 1, 2, 0]), group_word([1, 2, 0, 1]),
+                                   group_word([2, 0, 1, 2])] * 8 + [config_word(LIST)]
+    stream = prims(words)
+    assert stream[-1] == ((0, 1, 2), 31, False, True)
+    assert len(stream) == 32
+
+
+def test_empty_last_group_after_a_cut_batch_without_primitive():
+    # index 3 fills its own batch at vertex limit 1 and completes nothing
+    stream = prims(draw([0, 1, 2, 3], vertex_limit=1, end_with_empty=True))
+    assert stream == [((0, 1, 2), 0, False, False), ((0, 0, 0), 0, True, True)]
+
+
+def test_next_draw_serial_after_a_cut_at_the_end():
+    distributor = Distributor()
+    distributor.feed(draw([0, 1, 2] * 32, end_with_empty=True) + draw([3, 4, 5]))
+    assert [(batch.serial, batch.eod) for batch in distributor.batches] == [(0, True), (8, True)]
 
 
 def test_configuration_packet_ends_open_draw():
@@ -139,6 +164,34 @@ def test_repeat_past_a_cut_allocates_again():
     distributor.feed(draw([5, 6, 7, 7, 7, 7, 7], STRIP, prim_limit=1))
     batches_of_seven = {prim.batches[2] for batch in distributor.batches for prim in batch.prims}
     assert len(batches_of_seven) > 1
+
+
+def test_second_allocation_of_a_step_takes_the_other_way():
+    # Set 1 holds 1 (older, way 0) and 129 (way 1). Group (500, 257) allocates
+    # 500 into empty set 116 way 0, so 257 must take way 1 and evict 129.
+    words = [config_word(LIST, vertex_limit=2)]
+    words += [group_word(lanes) for lanes in ([1, 300], [129, 301], [500, 257], [129])]
+    news = {}
+    for rule in ("ports", "oldest"):
+        distributor = Distributor(way_rule=rule)
+        distributor.feed(words)
+        news[rule] = [group.new for group in distributor.groups]
+        assert way_indices(distributor, 116) == [500, None]
+    assert news == {"ports": [2, 2, 2, 1], "oldest": [2, 2, 2, 0]}
+
+
+def test_later_step_takes_the_other_way_from_the_last_allocation_to_its_set():
+    tables = {}
+    for rule in model.WAY_RULES:
+        distributor = Distributor(way_rule=rule)
+        distributor.feed([config_word(LIST), group_word([5, 133, 261, 389])])
+        tables[rule] = way_indices(distributor, 5)
+    assert tables == {"ports": [261, 389], "oldest": [389, 133], "order": [261, 389]}
+
+
+def test_unknown_way_rule_is_refused():
+    with pytest.raises(ValueError):
+        Distributor(way_rule="newest")
 
 
 def test_open_batch_is_not_released():
@@ -196,10 +249,21 @@ def test_long_rows_are_held_by_staging():
 
 
 def test_rows_of_128_quads_thrash_the_tag_sets():
-    plan = model.estimate(model.grid_mesh(8, 128))
-    oldest = model.estimate(model.grid_mesh(8, 128), replace_oldest=True)
+    plan = model.estimate(model.grid_mesh(8, 128), way_rule="order")
+    oldest = model.estimate(model.grid_mesh(8, 128), way_rule="oldest")
+    ports = model.estimate(model.grid_mesh(8, 128))
     assert plan.rate < 0.7
     assert oldest.rate > 0.9
+    assert ports.rate > 0.9
+
+
+def test_write_ports_keep_the_reuse_of_rows_of_256_quads():
+    counts = {}
+    for rule in ("ports", "oldest"):
+        distributor = Distributor(way_rule=rule)
+        distributor.feed(model.grid_mesh(24, 256))
+        counts[rule] = sum(group.new for group in distributor.groups)
+    assert counts == {"ports": 12336, "oldest": 12336}
 
 
 def test_small_window_limits_a_long_round_trip():
