@@ -44,6 +44,11 @@ write_reference -findings $out_dir/ref.findings $out_dir/ref.v
 # The func SDC sources the sign-off port-budget procedures from /opt/signoff.
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Synthesis stops improving once its layout estimate meets the clock, and the first placement
+# came out 16 ps short. Aiming 15 ps under the period leaves about 60 ps at 0.952 ns by that
+# estimate, for the clock tree and detailed routing.
+set_layout_estimate -figures {aim 0.937}
+
 synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/gwd.v

@@ -36,3 +36,65 @@ equiv: $(SYNTH_NETLIST)
 	cd $(realpath $(SYNTH_DIR)/..) && eqcheck --config $(notdir $(SYNTH_DIR))/equiv.yaml \
 	  > $(notdir $(SYNTH_DIR))/equiv/eqcheck.out 2>&1; status=$$?; \
 	  tail -3 $(notdir $(SYNTH_DIR))/equiv/eqcheck.out; exit $$status
+
+# Routed netlist against the RTL: make equiv-final, and the bad case make equiv-final-fails.
+# The netlist is written from the final database, so an ECO database can be checked the same way
+# (make equiv-final EQUIV_FINAL_ODB=..). The reference is written from EQUIV_FINAL_RTL, which must
+# be the RTL that the synthesis in EQUIV_FINAL_SYNTH read.
+EQUIV_FINAL_ODB ?= $(BUILD)/flow/results/asap7/gwd/base/6_final.odb
+EQUIV_FINAL_SYNTH ?= $(SYNTH_DIR)
+EQUIV_FINAL_RTL ?= $(SYNTH_RTL)
+EQUIV_FINAL_DIR := $(BUILD)/equiv_final
+EQUIV_FINAL_SCRIPT := $(PYTHON) tools/equiv_final.py
+EQUIV_FINAL_THREADS := 4
+
+.PHONY: equiv-final equiv-final-fails
+
+# Inputs of one check in $(1)/inputs: the netlist without fillers, taps and decaps, the reference and
+# hints. scan_out comes off both sides, because the chains drive it in the netlist and the RTL ties
+# it low. Without the synthesis stages as hints the routed netlist ended with no answer after 15
+# minutes, and with them it passed in about a minute.
+define equiv-final-inputs
+	@test -f $(EQUIV_FINAL_ODB) || { echo "missing database $(EQUIV_FINAL_ODB)"; exit 1; }
+	@test -f $(EQUIV_FINAL_SYNTH)/equiv.yaml || { echo "missing synthesis job $(EQUIV_FINAL_SYNTH)/equiv.yaml"; exit 1; }
+	@test -d $(EQUIV_FINAL_SYNTH)/stages || { echo "missing synthesis stages $(EQUIV_FINAL_SYNTH)/stages"; exit 1; }
+	rm -rf $(1)
+	mkdir -p $(1)/inputs $(1)/result
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(EQUIV_FINAL_ODB)) $(abspath $(1))/inputs/gwd_routed.v > $(1)/inputs/write_netlist.tcl
+	$(OPENROAD_EXE) -threads $(EQUIV_FINAL_THREADS) -exit $(1)/inputs/write_netlist.tcl > $(1)/inputs/write_netlist.log 2>&1 \
+	  || { tail -5 $(1)/inputs/write_netlist.log; exit 1; }
+	$(EQUIV_FINAL_SCRIPT) netlist $(1)/inputs/gwd_routed.v --synth-job $(EQUIV_FINAL_SYNTH)/equiv.yaml \
+	  --remove-port scan_out --out $(1)/inputs/gwd_final.v > $(1)/inputs/netlist.log || { cat $(1)/inputs/netlist.log; exit 1; }
+	@tail -1 $(1)/inputs/netlist.log
+	gatesyn ref --top gwd $$($(EQUIV_FINAL_SCRIPT) libraries --synth-job $(EQUIV_FINAL_SYNTH)/equiv.yaml) \
+	  --remove-port scan_out --threads $(EQUIV_FINAL_THREADS) -o $(1)/inputs/ref.v --findings $(1)/inputs/ref.findings \
+	  $(EQUIV_FINAL_RTL) > $(1)/inputs/ref.log 2>&1 || { tail -5 $(1)/inputs/ref.log; exit 1; }
+	cp -r $(EQUIV_FINAL_SYNTH)/stages $(1)/inputs/stages
+endef
+
+# job for netlist $(2) of folder $(1), paths relative to that folder
+define equiv-final-job
+	$(EQUIV_FINAL_SCRIPT) job --synth-job $(EQUIV_FINAL_SYNTH)/equiv.yaml --findings $(1)/inputs/ref.findings \
+	  --reference inputs/ref.v --netlist inputs/$(2) --constant scan_en=0 --hints inputs/stages \
+	  --threads $(EQUIV_FINAL_THREADS) --budget 1800 --report result/report.json --log result/eqcheck.log \
+	  --out $(1)/inputs/equiv.yaml
+endef
+
+# eqcheck refuses paths through a link and inputs in its working folder, so it runs in the real
+# run folder with the inputs one folder below.
+equiv-final:
+	$(call equiv-final-inputs,$(EQUIV_FINAL_DIR))
+	$(call equiv-final-job,$(EQUIV_FINAL_DIR),gwd_final.v)
+	@cd "$$(realpath $(EQUIV_FINAL_DIR))" && { eqcheck --config inputs/equiv.yaml > result/eqcheck.out 2>&1; status=$$?; \
+	  tail -1 result/eqcheck.out; exit $$status; }
+
+# One XOR2 of a copy of the routed netlist becomes an XNOR2. Only exit 1 (not equivalent) counts,
+# because no answer (2) or a refused input would not show that the check finds a fault.
+equiv-final-fails:
+	$(call equiv-final-inputs,$(EQUIV_FINAL_DIR)-bad)
+	$(PYTHON) tools/equiv_break.py $(EQUIV_FINAL_DIR)-bad/inputs/gwd_final.v --out $(EQUIV_FINAL_DIR)-bad/inputs/gwd_bad.v
+	$(call equiv-final-job,$(EQUIV_FINAL_DIR)-bad,gwd_bad.v)
+	@cd "$$(realpath $(EQUIV_FINAL_DIR)-bad)" && { eqcheck --config inputs/equiv.yaml > result/eqcheck.out 2>&1; status=$$?; \
+	  tail -1 result/eqcheck.out; \
+	  if [ $$status -ne 1 ]; then echo "equiv-final-fails: the changed netlist gave exit $$status, not 1"; exit 1; fi; }
+	@echo "equivalence check rejects the routed netlist with one gate changed, as expected"
