@@ -50,8 +50,8 @@ def main():
             sys.exit(f"{args.def_file}: no vertical M9 strap on {net}")
 
     # The VDD and VSS arrays are each on the bump pitch, centred on the die, and the VSS array
-    # is shifted by half a pitch in both directions. Each bump feeds the nearest strap of its
-    # net that runs under its pad.
+    # is shifted by half a pitch in both directions. A bump's pad joins every M9 strap of its net
+    # that runs under it, so each such strap gets a feed point at the bump's row.
     half = args.pitch / 2.0
     centre_x = (die[0] + die[2]) / 2.0
     centre_y = (die[1] + die[3]) / 2.0
@@ -61,10 +61,11 @@ def main():
         points = []
         for x in axis(centre_x + shift, args.pitch, die[0], die[2]):
             for y in axis(centre_y + shift, args.pitch, die[1], die[3]):
-                under = [(abs(strap_x - x), strap_x) for strap_x, low, high in straps[net] if low <= y <= high]
-                if not under or min(under)[0] > PAD_HALF_WIDTH_UM:
+                under = sorted({strap_x for strap_x, low, high in straps[net]
+                                if low <= y <= high and abs(strap_x - x) <= PAD_HALF_WIDTH_UM})
+                if not under:
                     sys.exit(f"{args.def_file}: no {net} strap under the bump at ({x:.3f}, {y:.3f})")
-                points.append((min(under)[1], y))
+                points.extend((strap_x, y) for strap_x in under)
         print(f"sources.{net} = [")
         for x, y in points:
             print(f'  ["M9", {x:.3f}, {y:.3f}],')

@@ -35,24 +35,37 @@ export MACRO_PLACEMENT_TCL = $(GWD_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(GWD_FLOW)/tapcell.tcl
 export PDN_TCL = $(GWD_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(GWD_FLOW)/pdn_ties.tcl
 export GWD_BUMP_PITCH = 50.0
 
 # Placement
-# Every functional port is registered at its pin, so no port buffers go between
-export DONT_BUFFER_PORTS = 1
+# Every switching port gets a buffer next to its pin, between the pin and its
+# register. scan_en is held by case analysis, so scan_stitch.tcl buffers it.
+export DONT_BUFFER_PORTS = 0
 export PLACE_DENSITY = 0.60
+export PRE_RESIZE_TCL = $(GWD_FLOW)/resize_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(GWD_FLOW)/scan_stitch.tcl
 export GWD_SCAN_CHAINS = 16
 export GWD_SCAN_BUFFER = BUFx4_ASAP7_75t_L
 
 # Clock tree
+export PRE_CTS_TCL = $(GWD_FLOW)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(GWD_FLOW)/cts_post.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export GWD_TRUNK_BUFFER = BUFx12_ASAP7_75t_SL
+export GWD_TRUNK_STAGES = 2
+export GWD_CTS_MAX_SKEW = 30
+export GWD_MACRO_CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export GWD_MACRO_CLOCK_LATE = 10
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(GWD_FLOW)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(GWD_FLOW)/grt_post.tcl
+# Filler cells only: decap cells placed after routing can break spacing to wires
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 export PRE_FINAL_REPORT_TCL = $(GWD_FLOW)/final_pre.tcl

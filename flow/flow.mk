@@ -25,8 +25,8 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_INPUTS := $(GWD_NETLIST) $(GWD_SDC) flow/config.mk flow/outline.tcl flow/scan_cells.tcl \
-  flow/scan_insert.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl
+  flow/scan_insert.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_ties.tcl
+PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/resize_pre.tcl
 
 .PHONY: floorplan place picture check-floorplan check-floorplan-fails flow-force
 

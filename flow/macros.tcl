@@ -52,8 +52,44 @@ proc on_sites { x } {
 
 # Macros go on the site grid in x and on the M4 pin tracks in y, so every
 # pin of a mirrored copy lands on a track as well.
+# The signal pins lie in a 24 nm strip along one edge, the west edge for R0
+# and the east edge for MY. The register files' pins are only 144 nm apart,
+# and the router reached them cleanly only with an M5 track 14 nm inside that
+# edge, and for R0 also with no M3 track inside the strip (the nearest 1 nm
+# outside it). A mirrored register file also needs its M3 track phase: one 17
+# nm inside the east edge routed clean, one 5 nm inside left 120 corner
+# spacing faults on M4. Each macro moves by less than 144 nm towards its
+# channel to meet that.
+proc track_phase { layer_name x } {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  lassign [$grid getGridPatternX 0] origin count step
+  return [expr { ($x - $origin) % $step }]
+}
+
 proc put_macro { inst x y orient } {
   set x [on_sites $x]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x_dbu [expr { round($x * $dbu) }]
+  set width [[$inst getMaster] getWidth]
+  set register_file [string match fakeregfile* [[$inst getMaster] getName]]
+  for { set shift 0 } { $shift < 144 } { incr shift } {
+    if { $orient == "MY" } {
+      set candidate [expr { $x_dbu + $shift }]
+      set edge [expr { $candidate + $width }]
+      if { [track_phase M5 [expr { $edge - 14 }]] == 0
+           && (!$register_file || [track_phase M3 [expr { $edge - 17 }]] == 0) } {
+        break
+      }
+    } else {
+      set candidate [expr { $x_dbu - $shift }]
+      if { [track_phase M5 [expr { $candidate + 14 }]] == 0 && [track_phase M3 [expr { $candidate - 1 }]] == 0 } {
+        break
+      }
+    }
+  }
+  set x_dbu $candidate
+  set x [expr { $x_dbu / double($dbu) }]
   set y [expr { floor($y / 0.048 + 1e-6) * 0.048 }]
   set core [[ord::get_db_block] getCoreArea]
   if { $y * [[ord::get_db_block] getDbUnitsPerMicron] < [$core yMin] } {
@@ -87,7 +123,10 @@ set bank_pair [expr { 2 * $pos_w + $bank_channel }]
 set spine_w [expr { $core_w - 2 * $edge_strip - 4 * $bank_pair }]
 set north_h [lindex [macro_size [dict get $macros stage 0]] 1]
 set south_h [lindex [macro_size [dict get $macros attr 0]] 1]
-set field_gap [expr { ($core_y1 - $core_y0 - $north_h - $south_h - 2 * $pos_h) / 2.0 }]
+# Macros that would abut keep two halos apart, because the pins next to a
+# shared edge were reachable only through the other macro's obstruction.
+set macro_gap [expr { 2 * $halo }]
+set field_gap [expr { ($core_y1 - $core_y0 - $north_h - $south_h - 2 * $pos_h - $macro_gap) / 2.0 }]
 if { $spine_w < 30.0 || $field_gap < 8.0 } {
   utl::error FLW 3 [format "core too small for the bank fields: spine %.1f um, gaps %.1f um" $spine_w $field_gap]
 }
@@ -96,7 +135,7 @@ for { set bank 0 } { $bank < 8 } { incr bank } {
   set slot [expr { $bank % 4 }]
   set row [expr { $slot / 2 }]
   set column [expr { $slot % 2 }]
-  set y [expr { $field_top - ($row + 1) * $pos_h }]
+  set y [expr { $field_top - ($row + 1) * $pos_h - $row * $macro_gap }]
   if { $bank < 4 } {
     set x [expr { $core_x0 + $edge_strip + $column * $bank_pair }]
   } else {
@@ -130,16 +169,16 @@ set x [expr { $spine_x0 }]
 foreach pair {{attr 2 3} {attr 0 1} {primq 2 3} {primq 0 1}} {
   lassign $pair kind west east
   set width [pair_width [dict get $macros $kind $west] [dict get $macros $kind $east] $small_channel]
-  set x [expr { $x - $width }]
+  set x [expr { $x - $width - ($x < $spine_x0 ? $macro_gap : 0) }]
   put_pair [dict get $macros $kind $west] [dict get $macros $kind $east] $x $core_y0 $small_channel
 }
 set south_west_edge [expr { $x - $core_x0 }]
 set x [expr { $spine_x1 }]
 foreach pair {{attr 4 5} {attr 6 7} {primq 4 5} {primq 6 7}} {
   lassign $pair kind west east
-  set x [put_pair [dict get $macros $kind $west] [dict get $macros $kind $east] $x $core_y0 $small_channel]
+  set x [expr { [put_pair [dict get $macros $kind $west] [dict get $macros $kind $east] $x $core_y0 $small_channel] + $macro_gap }]
 }
-set south_east_edge [expr { $core_x1 - $x }]
+set south_east_edge [expr { $core_x1 - $x + $macro_gap }]
 if { $south_west_edge < 2 * $halo || $south_east_edge < 2 * $halo } {
   utl::error FLW 4 [format "south band overruns the core by %.1f um" [expr { -min($south_west_edge, $south_east_edge) }]]
 }

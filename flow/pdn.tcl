@@ -12,7 +12,7 @@ set core_x0 [expr { [[$block getCoreArea] xMin] / double($dbu) }]
 set core_x1 [expr { [[$block getCoreArea] xMax] / double($dbu) }]
 
 # Bump columns alternate VDD and VSS every half bump pitch, centred on the
-# die. Wide M9 straps lie under them. M8 runs parallel to the rails, so only
+# die, and pdn_ties.tcl widens the M9 strap under each. M8 runs parallel to the rails, so only
 # M9 can drop via stacks to them: narrow M9 straps at a thirteenth of the half
 # pitch put both nets over every row piece of 4.3 um or more, the narrowest
 # being those in the macro pin channels.
@@ -20,7 +20,6 @@ set half_pitch [expr { $::env(GWD_BUMP_PITCH) / 2.0 }]
 set fine_step [expr { $half_pitch / 13.0 }]
 set centre [expr { $die_w / 2.0 }]
 set fine_width 0.4
-set bump_width 4.0
 
 proc first_column { step width } {
   upvar centre centre core_x0 core_x0
@@ -36,10 +35,6 @@ lassign [first_column $fine_step $fine_width] fine_x fine_net
 add_pdn_stripe -grid core -layer M9 -width $fine_width -pitch [expr { 2 * $fine_step }] \
   -spacing [expr { $fine_step - $fine_width }] -starts_with $fine_net \
   -offset [expr { $fine_x - $fine_width / 2.0 - $core_x0 }]
-lassign [first_column $half_pitch $bump_width] bump_x bump_net
-add_pdn_stripe -grid core -layer M9 -width $bump_width -pitch [expr { 2 * $half_pitch }] \
-  -spacing [expr { $half_pitch - $bump_width }] -starts_with $bump_net \
-  -offset [expr { $bump_x - $bump_width / 2.0 - $core_x0 }]
 
 # Via cut pitches: V6 and V7 cuts need 45 nm between them and V8 cuts 57 nm,
 # which the default arrays break. Each rail stack is one cut wide, so that it
@@ -53,8 +48,11 @@ define_pdn_grid -name macros -macro -cells {fakeram.* fakeregfile.*} \
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 2.16 -spacing 0.96 -offset 0.5
 add_pdn_stripe -grid macros -layer M8 -width 1.0 -pitch 5.4 -spacing 1.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.12 0.12}
+
+# One cut row where M5 meets M8 over the macros: a full array under the 1 um
+# M8 strap blocked a fifth of the M6 tracks, the only horizontal layer there.
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.12 0.12} -max_rows 1
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.12 0.12}
 
-puts [format "pdn: M9 straps every %.3f um from x %.3f (%s), bump straps from x %.2f (%s)" \
-  $fine_step $fine_x $fine_net $bump_x $bump_net]
+puts [format "pdn: M9 straps every %.3f um from x %.3f (%s)" $fine_step $fine_x $fine_net]
+

@@ -109,6 +109,25 @@ for { set k 0 } { $k < $chains } { incr k } {
   puts "scan_stitch: chain $k has [llength $order] flops, ends on [[lindex $order end] getName]"
 }
 
+# scan_en drives every scan flop and clock gate. One buffer at its pin takes
+# all of them, and the placement's repair builds the tree below it.
+set scan_en_term [$block findBTerm scan_en]
+set scan_en_net [$scan_en_term getNet]
+set scan_en_root [odb::dbInst_create $block $buffer scan_en_buffer]
+set scan_en_loads [$scan_en_net getITerms]
+set tree_net [odb::dbNet_create $block scan_en_tree]
+foreach iterm $scan_en_loads {
+  $iterm disconnect
+  $iterm connect $tree_net
+}
+[$scan_en_root findITerm A] connect $scan_en_net
+[$scan_en_root findITerm Y] connect $tree_net
+set pin_box [$scan_en_term getBBox]
+$scan_en_root setLocation [$pin_box xMin] [expr { [[$block getCoreArea] yMax] - [[$buffer getSite] getHeight] }]
+$scan_en_root setPlacementStatus PLACED
+set_dont_touch [get_cells scan_en_buffer]
+puts "scan_stitch: scan_en_buffer drives [llength $scan_en_loads] scan enables"
+
 # Ties left without loads by the old scan outputs
 foreach inst [$block getInsts] {
   if { [string match TIE* [[$inst getMaster] getName]] } {
