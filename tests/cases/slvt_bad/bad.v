@@ -1,0 +1,14 @@
+// Half the cells are SLVT
+module gwd (a, y);
+  input a;
+  output y;
+  wire n1;
+  wire n2;
+  wire n3;
+
+  INVx1_ASAP7_75t_SL u_inv_0 (.A(a), .Y(n1));
+  INVx1_ASAP7_75t_L u_inv_1 (.A(n1), .Y(n2));
+  BUFx2_ASAP7_75t_SL \u_buf[0]  (.A(n2), .Y(n3));
+  BUFx2_ASAP7_75t_R u_buf_1 (.A(n3), .Y(y));
+  fakeram7_256x32 u_mem ();
+endmodule
