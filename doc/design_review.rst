@@ -162,9 +162,9 @@ to S5 come from a second review of the fixed plan.
        grants its credits twice.
      - serious
      - The first restart beat goes out only after the 128-cycle sweep, and
-       every answer before it is dropped. Open: the RTL and the interface
-       still send restart beats during the sweep.
-     - Murphi window model (variant without the rule fails)
+       every answer before it is dropped.
+     - Murphi window model (variant without the rule fails), run
+       test=findings
    * - M2
      - With WINDOW_BATCHES of REUSE_BATCHES + 2, the forget rule of S5 is
        not enough and the tiler gets an old vertex.
@@ -178,27 +178,51 @@ to S5 come from a second review of the fixed plan.
      - serious
      - Each lane checks liveness against its own batch's serial, and a
        repeat takes the earlier slot only if it is live for that batch.
-       Open: not yet checked against the RTL.
-     - Murphi reuse model (variant without the rule fails)
+     - Murphi reuse model (variant without the rule fails), run
+       test=findings
    * - M4
      - The bypass of the last two allocations can hit an entry that a
        newer allocation has already replaced, so where cuts fall depends
        on pipeline bubbles.
      - minor
      - The bypass is merged into the read data by set and way before the
-       compare. Open: not yet checked against the RTL.
-     - Murphi reuse model
+       compare.
+     - Murphi reuse model, run test=findings
    * - M5
      - On meshes with rows of 128 quads or more, the second allocation of a
        cycle always replaces way 1 and overwrites live entries, and
        throughput falls to about 0.57 in the reference model.
      - serious
-     - Write the new entry into the empty or older way. Open: not in the
-       RTL. The bench mesh has rows of 96 quads and does not show it.
-     - reference model (perf on rows of 256 quads)
+     - Write the new entry into the empty or older way. The bench mesh has
+       rows of 96 quads and does not show it.
+     - reference model (perf on rows of 256 quads), run test=findings
+   * - M6
+     - With the vertex cut placed before a new vertex that would exceed the
+       limit, a fan centre that hits 7 batches back, followed by three new
+       vertices at vertex limit 1, gives a primitive that points one batch
+       beyond the free distance.
+     - serious
+     - The vertex cut falls right after the new vertex that fills the batch.
+     - reference model; found by checking the specification against the
+       models' cut rule; run test=findings
+   * - B1
+     - A return write won its bank over an injection read. On the grid mesh
+       every primitive needs about one read, so each lost read cost a cycle
+       at the tiler, and the rate was 0.85 against the 0.9 goal.
+     - major
+     - The read goes first and the write waits one cycle in its register.
+     - run test=workload (0.936 primitives a cycle)
+   * - B2
+     - ``iq_take`` was a combinational ready and rose again for a descriptor
+       already held, so an empty end-of-draw descriptor could be withdrawn
+       untaken, and its ``no_prim`` word and done pulse were lost.
+     - serious
+     - ``iq_take`` leaves a register and reports the take of the cycle
+       before.
+     - unit bench inject
 
-Rows M1 to M5 come from the model checks and the reference model, after
-the plan was fixed.
+Rows M1 to M6 come from the model checks and the reference model, after
+the plan was fixed. Rows B1 and B2 come from the benches.
 
 Two points were noted without being counted as faults. An empty core mask
 now keeps the previous mask. The kit's Verilog models of the macros OR each

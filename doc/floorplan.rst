@@ -77,7 +77,13 @@ Regions and macros
 
 Each pair of macros faces across a pin channel, with the west macro in MY
 and the east macro in R0, because the macros have their pins on their west
-edge. Neighbouring pairs abut back to back, and every macro has a 1 um halo.
+edge. Neighbouring pairs stand 2 um apart, two halos, and every macro has a
+1 um halo. When they abutted, the router reached the pins next to a shared
+edge only through the other macro's obstruction. Each macro also moves by
+less than one 144 nm track period towards its channel, so that the M3 and M5
+tracks fall where the router reaches the register files' pins, which are only
+144 nm apart in a 24 nm strip at the edge; with the tracks elsewhere the first
+routes left over 1,000 violations at those pins.
 The macros block only M1 to M4, so wires leave a pin channel on M5 to M7
 over the macros. Every row piece gets its own tap cells, including the
 short pieces in the small pin channels, which a stock tap step would leave
@@ -117,7 +123,7 @@ south band      8.51 to 261.12        2.70 to 44.70       from the west: queue p
 south centre    103.76 to 165.86      2.70 to 44.70       injector, fetch queue, tiler output register
 ==============  ====================  ==================  ============================================
 
-The two bank rows abut. The 14.4 um gaps above and below the fields hold
+The two bank rows stand 2 um apart. The gaps above and below the fields hold
 the write and read registers of each bank at the mouth of its pin channel,
 the north row's at its north end and the south row's at its south end. In
 each bank pair the low position macro is the west one.
@@ -332,10 +338,26 @@ M3 to M7   via stacks, and M5 straps over each macro on its    0.12    2.16 um o
            M4 supply pins
 M8         straps across each macro, joining its M5 straps     1.0     5.4 um over a macro
            to M9
-M9         bump straps under the bump columns, VDD and VSS     4.0     50 um per rail
-           alternating every 25 um
+M8         ties across the logic, each over a rail of its      0.3     1.62 um per net
+           own net, joining the M9 straps through the rails'
+           via stacks
 M9         fine straps, VDD and VSS alternating                0.4     25 / 13 = 1.92 um between straps
+M9         the fine strap nearest each bump column, widened    1.4     50 um per rail
 =========  ==================================================  ======  =====================================
+
+The first routed layouts had only the fine M9 straps. Away from the macros a
+strap that no bump column met was fed through the rails alone, and the static
+drop came out about 114 mV against the 21 mV limit. The M8 ties are the
+remedy that this section foresaw. A tie lies exactly over a rail of its own
+net, so the rail's via stacks pass through it and join it to every M9 strap
+of that net that it crosses, and it keeps clear of the other net's stacks
+(the nearest is 0.27 um away, which leaves 0.06 um to its landing pad). A
+wider M8 strap, or one that the grid builder draws, covers the other net's
+rails and cuts their stacks, so the ties are drawn by the grid's post script
+and stop 1 um short of the macros, whose own M8 straps carry both nets. A
+separate 4 um bump strap overlapped the fine strap under it and was dropped
+by the grid builder; the fine strap there is widened to 1.4 um instead, the
+most that keeps a wide strap's 1.0 um spacing to its neighbours' stacks.
 
 Every fine M9 strap drops a single-cut via stack to each rail of its net
 that it crosses, so that a stack blocks little of M3 to M7. At 1.92 um both
@@ -346,8 +368,9 @@ pitch, which the default via arrays break.
 The grid is fed from flip-chip bumps in a staggered array. The VDD bumps sit
 on a 50 um grid centred on the die and the VSS bumps on the same grid
 shifted by 25 um in x and in y, each at least 10 um inside the die edge.
-Each bump feeds the nearest M9 bump strap of its net under its 16 um pad,
-and the IR analysis models it as a voltage source on that strap. For the
+A bump's 16 um pad joins every M9 strap of its net that runs under it, and
+the IR analysis models it as a voltage source on each of those straps at the
+bump's row. For the
 first-estimate die this gives the positions below, and the bump script
 computes them again from the floorplan's DEF.
 

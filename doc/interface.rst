@@ -174,9 +174,11 @@ Several return beats for slots of one bank can arrive in one cycle, on
 different links. Each bank writes one beat a cycle, so the others wait in
 their port FIFOs. The bank serves the waiting links in a fixed rotation. The
 order in which beats of different links are written is free, because each
-slot has one owner. A beat for a slot that the injector is reading in the
-same cycle wins the bank, and the read waits for a cycle in which the bank
-has no write. A slot is only read after its ready bit is set, which is after
+slot has one owner. When a return write and an injection read meet at a bank, the read goes
+first and the write waits one cycle in the bank, which takes no other beat
+meanwhile. A write that has waited goes first in the next cycle, and a read
+that meets it waits one cycle. A ready bit can therefore be set one cycle
+later under contention. A slot is only read after its ready bit is set, which is after
 both its beats have been written.
 
 Link restart
@@ -188,8 +190,11 @@ credit across it.
 1. While the GWD is in reset, all its outputs are 0 and it ignores every
    input but ``gpu_rst_n`` and ``scan_en``.
 2. After reset the GWD has no dispatch credit and grants no return credit. It
-   sends a restart beat on every dispatch link (``disp<c>_valid`` with bit 77
-   set) and repeats it every 256 cycles until that core's answer arrives.
+   sends the first restart beat on every dispatch link (``disp<c>_valid``
+   with bit 77 set) once the tag sweep that follows reset has ended, three
+   cycles after ``idx_ready`` first rises, and repeats it every 256 cycles
+   until that core's answer arrives. An answer that arrives before the first
+   restart beat is dropped.
 3. A core that receives a restart beat drops all work from before it, sets
    its return credits to 0, sends one return beat with the answer bit (108)
    set, and only then grants its dispatch credits, the first at the earliest
@@ -249,8 +254,8 @@ falls.
 Its minimum length at the pin is 4 cycles of ``gpu_clk`` in mode func.
 After the pin rises, the GWD leaves reset within 4 cycles and then clears the
 tag tables, which takes 128 cycles, while ``idx_ready`` stays 0. Outputs other
-than ``idx_ready`` are valid from the first cycle after reset: the restart
-beats are sent and returns after a restart answer are taken during the sweep.
+than ``idx_ready`` are valid from the first cycle after reset, but no restart
+beat is sent until the sweep has ended.
 
 Every output is 0 in reset, and the configuration returns to its reset
 values, so the input assembler sends a configuration packet again and
@@ -285,8 +290,8 @@ Shared resources and their order
 case                                             outcome
 ===============================================  ============================================================
 two return beats for one bank in one cycle       one is written, the other waits in its FIFO; order free
-a return write and an injection read, one bank   the write wins and the read waits for a free cycle
-two allocations in one tag set in one cycle      the first goes to way 0 and the second to way 1
+a return write and an injection read, one bank   the read goes first, the write waits one cycle
+two allocations in one tag set in one cycle      the first to the empty or older way, the second to the other
 a group repeating an index                       the later lane takes the earlier lane's slot
 a lookup hitting a slot written in that cycle    the hit is taken from the bypass, never from the stale tag
 tile_ready with tile_valid at 0                  nothing is transferred

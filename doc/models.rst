@@ -113,10 +113,13 @@ them in a form that a model found wrong.
 - Both cuts are made as soon as a lane brings the batch to its vertex limit
   or its primitive limit, and the next lane goes to a new batch.
 - The end of a draw goes with the batch that holds the draw's last lookup,
-  also when that lookup closed the batch at a limit. Only when a draw ends
-  with no lookup after the last cut (an empty group with ``idx_last``, a
-  configuration packet or a draw of no index) does an empty batch carry the
-  end, which gives the ``no_prim`` word.
+  also when that lookup closed the batch at a limit, and also when the draw
+  ends with no lookup after the last cut (an empty group with ``idx_last``
+  or a configuration packet). Its last primitive then carries ``draw_end``,
+  and a ``no_prim`` word follows only when that batch holds no primitive.
+  Only a draw of no index opens an empty batch for its end. The Murphi
+  models still open an empty batch in the first two cases, which changes
+  only the form of the end and not its order.
 - The first batch of a new draw takes the serial of the draw's last batch
   plus ``REUSE_BATCHES``.
 - Each lane's live check uses the serial of the lane's own batch, after the
@@ -238,12 +241,30 @@ Reference model
 ``model/gwd_model.py`` reads index words (one ``idx_cfg idx_last idx_keep
 idx_data`` a line, in hex) and gives the tiler words, one a line: the three
 indices, ``prim_num``, ``draw_tag``, ``no_prim`` and ``draw_end``. The bench
-turns indices into positions itself. It follows the decisions above: eager
-cuts, the tag table of 128 sets and two ways written by allocation order,
-the live check per lane, the repeat rule and the fan repacking. A fan's
-first group is its first four indices, and every later group is the centre
-and the next three, which the input stage collects across the words of the
-input assembler.
+turns indices into positions itself. The model has eager cuts, the tag table
+of 128 sets and two ways, the live check per lane, the repeat rule and the
+fan repacking. A fan's first group is its first four indices, and every
+later group is the centre and the next three, which the input stage collects
+across the words of the input assembler.
+
+Tags are written with the block's way rule. The model splits each group into
+L2 steps, which end after the second new vertex or at a cut. The first
+allocation of a step goes to the empty or older way of its set (way 0 on a
+tie), or to the other way from the group's last allocation to that set. The
+second allocation of a step always takes the other way from the first,
+because each way macro has one write port, even when the two are in
+different sets. For example, with index 1 in way 0 of set 1 and the newer
+index 129 in way 1, the group (500, 257) writes 500 into way 0 of the empty
+set 116, so 257 evicts 129 and not the older 1.
+
+The end of a draw goes with the draw's last batch, as Phuket-GWD interface,
+Tiler link, requires. When a draw ends with an empty group or a
+configuration packet right after a cut, the batch that the cut closed is
+still the last batch, so its last primitive carries ``draw_end``. A
+``no_prim`` word follows only when that batch holds no primitive, as when
+index 3 of the list 0, 1, 2, 3 fills a batch of its own at vertex limit 1.
+Only a draw without any index opens an empty batch for its end. The next draw's first batch then takes the
+serial of that last batch plus ``REUSE_BATCHES``.
 
 ======================================  ===============================================
 command                                 use
@@ -260,33 +281,34 @@ than two new vertices, one new vertex a cycle through staging with 16
 batches of it ahead of dispatch, the core whose return link frees first,
 two return beats a vertex after the round trip (``--round-trip``, 100 cycles
 by default), the ready latency of 6, one primitive a cycle into the tiler,
-and the window (``--window``). With 64 rows of quads and a round trip of 100
-it gives:
+and the window (``--window``). It does not count the extra lookup cycle of a
+group with a cut inside it, which is about 4% of the mesh's groups and
+leaves the lookup well above one primitive a cycle. With 64 rows of quads
+and a round trip of 100 it gives:
 
 ==========  ==================  ===========  =====================
-row length  new vertices/prim   prims/cycle  with older-way writes
+row length  new vertices/prim   prims/cycle  plan's way rule
 ==========  ==================  ===========  =====================
 32          0.524               1.000        1.000
 96          0.513               1.000        1.000
 160         1.006               0.994        0.994
-256         1.746               0.573        0.996
+256         1.004               0.996        0.573
 ==========  ==================  ===========  =====================
 
 Rows of up to about 110 quads keep their reuse. Past that, staging holds
-the block near one primitive a cycle, as the specification says. Row lengths
-of 128, 256 and 512 quads fall far below, because the row stride then maps
-the shared vertices of neighbouring columns to the same set, and the way
-rule (first allocation of a cycle into way 0) overwrites a live entry while
-the other way holds a dead one. Writing the new tag into the way whose entry
-is empty or older, with a second allocation to the same set in one group
-taking the other way, removes the loss (last column, ``--replace-oldest``).
-This is a finding against the throughput target, and the stream model keeps
-the plan's rule until it is changed.
+the block near one primitive a cycle, as the specification says. Under the
+plan's way rule (``--way-rule order``, the first allocation of a cycle into
+way 0) rows of 128, 256 and 512 quads fall far below, with 1.746 new
+vertices a primitive at 256. The row stride then maps the shared vertices of
+neighbouring columns to the same set, and the rule overwrites a live entry
+while the other way holds a dead one. The block's rule loses nothing against
+the older-way rule without the write ports (``--way-rule oldest``). Both
+give 12,336 new vertices on 24 rows of 256 quads, and 32,896 on 64 rows.
 
 The reference model is exact except near a serial wrap. It clears the tags
 after the group that brings the open serial to the threshold, while the
 block still hits in the groups that it has taken when its drain starts. How
 many those are depends on the timing at the input, so a cut, and with it a
 ``no_prim`` word, can move within a few groups of a wrap. The tests in
-``model/test_gwd_model.py`` run in under a second with pytest. One of them
+``model/test_gwd_model.py`` run in under two seconds with pytest. One of them
 feeds the ``check`` command a wrong stream and requires it to fail.

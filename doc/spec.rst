@@ -110,8 +110,8 @@ L1     each lane drives set index[6:0] to the read port of its two way macros
 L2     tag data out of the macros, then the compare, the check against the
        allocations of the last two L2 cycles, the live check, the allocation
        of up to two new slots and both batch cuts
-L3     allocations written to all four lane copies, the first into way 0 and
-       the second into way 1, and new indices written to staging
+L3     allocations written to all four lane copies, each into the empty or
+       older way of its set, and new indices written to staging
 =====  ========================================================================
 
 A lane hits when a way holds its index with the valid bit set and a serial
@@ -126,11 +126,29 @@ one loop with the allocation, because each group must see the allocations of
 the group just ahead. That loop is resolved inside L2 and is not pipelined.
 The L3 write lands at the same edge at which the group two behind reads its
 tags, and the register files return the old word for a row written in the
-same cycle. L2 therefore also compares against the allocations of the last
-two L2 cycles, which covers both groups that can miss a write in flight.
+same cycle. L2 therefore also takes the allocations of the last two L2
+cycles into account, merged into the tag data by set and way: for each way
+of a lane's set, the newest of those allocations replaces the macro's word
+before the compare. The registers that hold the merge are filled while the
+group is in L1, which also keeps a 32-bit compare out of the loop. A plain
+bypass, compared beside the tag data, could hit an entry that a newer
+allocation had already replaced, and where cuts fell would then depend on
+pipeline bubbles (model finding M4).
 
-Within a group, a lane that repeats an earlier lane's index takes that
-lane's slot. A group with more than two new vertices stays in L2 for a
+A new tag goes into the empty or older way of its set, and the first
+allocation of a step into a set that the group has already written takes
+the other way from that write. The second allocation of one L2 step always
+takes the other way from the step's first, because each way macro has one
+write port, even where that overwrites the group's own earlier entry in its
+set, which costs a later hit but never a wrong one. Always writing the second allocation into way 1 overwrote live
+entries on rows of 128 quads or more (model finding M5).
+
+Within a group, a lane that repeats an earlier lane's index takes the slot
+of the nearest such lane, but only if that slot is live for the repeat's own
+batch. Each lane keeps its batch serial for this check. In the first L2
+cycle both lanes are in one batch, and after a cut inside the group the
+repeat allocates again when the earlier slot is out of its reuse distance
+(model finding M3). A group with more than two new vertices stays in L2 for a
 second cycle to allocate the rest, and the group behind it is held in L1. A
 group held in L1 repeats its tag read in its last L1 cycle, so its data is
 never older than the two cycles that the bypass covers.
@@ -140,8 +158,11 @@ Lane 0 allocates {b, v}, lane 1 takes the slot found for 9, lane 2 takes
 lane 0's slot and lane 3 allocates {b, v+1}.
 
 Each new vertex gets the next vertex number of the open batch. L2 also
-decides both cuts. The vertex cut falls before a new vertex that would
-exceed ``vertex_limit``. The primitive cut falls after the lane that
+decides both cuts. The vertex cut falls right after the new vertex that fills the batch to
+``vertex_limit``. With a cut placed before the new vertex that would exceed
+the limit, a fan centre that hits 7 batches back could be followed by three
+cuts in one group, and its primitive would point one batch beyond the free
+distance (Phuket-GWD models, Vertex cut before a new vertex). The primitive cut falls after the lane that
 completes the ``prim_limit``-th primitive of the batch, and the primitive
 count follows from the topology and the lane positions alone. Every lane
 leaves L2 with its batch number.
@@ -207,8 +228,14 @@ both go through the same FIFO, so a set ready bit means both are written.
 Every beat 1 taken also sends ``vtx_returned`` to the dispatcher, which
 keeps the outstanding count of each core.
 
-A write wins its bank over an injection read, and the read waits for a
-cycle in which the bank is not written. The ready bits of bank b sit in a
+An injection read wins its bank over a return write, and the write waits
+one cycle in its register, during which the arbiter grants nothing new. A
+write that has waited goes first in the next cycle, and a read that meets it
+is held for that cycle (``rd_stall``). So no write waits more than one cycle.
+We give reads the priority because the workload needs about one bank read
+per primitive, all for vertex position 2, so a read lost to a write is never
+made up: with writes first the bench mesh reached only 0.85 primitives a
+cycle, and with reads first 0.94. The ready bits of bank b sit in a
 sub-array of 256 flops beside its arbiter, with one set port, the clear port
 for a reopening batch, the read ports of the head check and the batch
 check.
@@ -428,8 +455,11 @@ While the reset is high every output is 0, and the pin registers of
 ``idx_valid``, ``ret<c>_valid`` and ``disp<c>_credit`` are held at 0, so no
 port takes a transfer. From the first cycle out of reset the tag sweep
 clears all 128 rows of the eight tag macros, one row a cycle, while
-``idx_ready`` stays 0. The serial starts at 0. Dispatch, returns and
-injection work during the sweep, so the link restart runs at the same time.
+``idx_ready`` stays 0. The serial starts at 0. The first restart beat goes out only when the
+sweep has ended, and an answer before it is dropped. The sweep outlasts the
+64-cycle answer time plus the link delays, so a late answer to a beat sent
+before an earlier reset can never be taken for the new one (model finding
+M1).
 A reset of the GWD alone, with the cores and the tiler running, drops the
 work in flight inside the GWD, and the link restart keeps the credits of both
 sides right.
@@ -437,8 +467,9 @@ sides right.
 Link restart
 ------------
 
-After reset the GWD sends a restart beat to every core, holds no dispatch
-credit and grants no return credit (Phuket-GWD interface, Link restart). The
+After reset the GWD holds no dispatch credit and grants no return credit,
+and once the tag sweep has ended it sends a restart beat to every core
+(Phuket-GWD interface, Link restart). The
 core answers with a return beat that has the answer bit (108) set. The
 answer needs no credit and is sent before the core's new dispatch credits.
 Until it arrives, the GWD ignores that core's credit pulses and return
@@ -607,7 +638,7 @@ iq_valid                      1          batches      the oldest batch not yet t
                                          to inject    closed and all its entries are written
 iq_batch, iq_prims            BB, 6      batches      that batch and its primitive count, 0 to 32
 iq_eod, iq_tag                1, 8       batches      it ends its draw, and the draw tag
-iq_take                       1          inject       pulse: the injector has taken that descriptor
+iq_take                       1          inject       registered pulse: the injector took that descriptor
                                          to batches
 done_valid, done_batch        1, BB      inject       pulse: every primitive of that batch has left the
                                          to batches   fetch stage (at once for a batch of no primitive)
@@ -625,6 +656,13 @@ link_up                       8          dispatch     the restart of core c's li
                                          to return
 ============================  =========  ===========  =====================================================
 
+The injector decides a take inside and reports it one cycle later on
+``iq_take``, which leaves a register. The batch unit offers the next
+descriptor from the cycle after the pulse, and the injector takes nothing in
+the cycle of the pulse, so it takes at most one descriptor every two cycles.
+That costs nothing at 32 primitives a batch, and limits a primitive limit of
+1 to one primitive every two cycles.
+
 Macro instance names
 --------------------
 
@@ -638,3 +676,21 @@ g_bank[<b>].u_bank/u_pos_hi/u_mem              fakeram_256x64      8
 g_bank[<b>].u_bank/u_attr/u_mem                fakeram7_256x32     8
 u_primq/u_queue_<k>/u_mem                      fakeram7_256x34     8
 =============================================  ==================  =====
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d8cfe51. From then on every change of rtl/
+needs a reason from a report, a review finding or a failing test, and its
+commit message gives it.
+
+The frozen RTL synthesizes to 72,841 cells (20,955 registers), and 62%
+starting utilization of cells, taps and macros over the core gives this
+outline, which can now be fixed as the goal on ``die_area_um2``.
+
+=========  ============  ============  ===============
+area       width         height        area
+=========  ============  ============  ===============
+die        274.320 um    205.740 um    56,438.6 um2
+core       268.920 um    200.340 um    53,875.4 um2
+=========  ============  ============  ===============
