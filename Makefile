@@ -5,7 +5,9 @@
 # make synth           synthesis of gwd
 # make place           floorplan and placement
 # make early           sign-off's early check on the placed layout
-# make signoff         the whole sign-off run, outside CI
+# make final           clock tree, routing and GDS
+# make checks          own layout and timing checks of the final layout
+# make signoff         from a clean checkout to GDS, sign-off in full and the own checks, outside CI
 
 SHELL := /bin/bash
 ROOT := $(CURDIR)
@@ -16,14 +18,16 @@ PYTHON ?= python3
 -include tools/tools.mk
 -include tools/sim.mk
 -include flow/flow.mk
+-include flow/route.mk
+-include checks/checks.mk
 
-.PHONY: test test-model test-bench test-units model lock early signoff
+.PHONY: test test-model test-bench test-units model lock early signoff signoff-layout
 
 # project test command
 test: test-model test-bench test-units check-floorplan-fails
 
 test-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
 
 test-model:
 	$(PYTHON) -m pytest -q model
@@ -40,5 +44,15 @@ lock:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
+# layout and constraint checks of the routed design, for CI
+signoff-layout:
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,sdc,constrained,exceptions \
+	  --out $(BUILD)/signoff/layout
+
+# From a clean checkout: synthesis, the flow to GDS, sign-off in full and the own checks
+# The own checks run even when sign-off fails, and the target fails if either does.
 signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+	$(MAKE) synth equiv final equiv-final
+	status=0; signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=$$?; \
+	  $(MAKE) checks scan-sim xcheck-netlist XCHECK_NETLIST=$(BUILD)/flow/results/asap7/gwd/base/6_final.v \
+	  || status=1; exit $$status
