@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per run that decided something. Slack figures are at the slow
-corner (SS) in mode func, in ps, before any clock tree (ideal clocks). Area
+corner (SS) in mode func, in ps, before any clock tree (ideal clocks) up to
+the first routing; hold is at the fast corner (FF). Area
 is the placed design area of cells, taps and macros.
 
 ==========================  ===================  =========  ========  =======  ========  =====  ==========  ====================================
@@ -13,12 +14,15 @@ first placement             detailed placement   -16.4      -63.4     not run  n
                                                                                          run
 first bench                 RTL bench            n/a        n/a       n/a      n/a       n/a    n/a         2026-12-23-first-bench.rst
 second bench                RTL bench            n/a        n/a       n/a      n/a       n/a    n/a         2026-12-23-second-bench.rst
+third bench                 RTL bench            n/a        n/a       n/a      n/a       n/a    n/a         2026-12-23-third-bench.rst
+first routing               GDS                  +25.2      0         +5.5     3         0      56,439 (c)  2026-12-23-first-routing.rst
+first sign-off              full sign-off        +36.0 (d)  0         +2.5 (d) 3         0      56,439 (c)  2026-12-23-first-signoff.rst
 ==========================  ===================  =========  ========  =======  ========  =====  ==========  ====================================
 
+(c) Die area. (d) Sign-off's own figures, worst over modes and corners.
 (a) Synthesis's own estimate of the layout; with ideal wires it reports
 -357.6 ps. (b) Cell area alone, without macros and taps.
 
 The unit benches (``make test-units``) measured 5 cycles from a return port
 to the ready bit (limit 6) and 3 cycles from a ready primitive to the tiler
-port (limit 5); the injector bench still fails on other checks
-(signoff/pending).
+port (limit 5). The injector bench failed until the third bench run.
