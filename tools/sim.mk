@@ -66,6 +66,19 @@ unit-inject:
 unit-wrap:
 	$(call run_unit,wrap,gwd_wrap_tb,$(UNIT_WRAP_FILES),+test=wrap +period_ns=0.952)
 
+# The top bench's findings test on the RTL, and on copies in which the fix of one
+# design review finding is undone. Every copy must fail.
+FINDINGS_FILES := $(filter-out tb/gwd_wrap_tb.sv,$(UNIT_WRAP_FILES))
+FINDINGS_SIM := $(POPPY) sim $(SIM_FLAGS) -f {files} --top {top} --seed $(SIM_SEED) {plusargs} \
+  --cache $(abspath $(SIM_DIR)/cache)
+
+.PHONY: findings-fails
+
+findings-fails:
+	$(PYTHON) tests/findings/break_findings.py --out $(BUILD)/findings --sim '$(FINDINGS_SIM)' \
+	  --top gwd_tb --plusargs +test=findings --timeout 600 \
+	  --patches $(wildcard tests/findings/*_undone.patch) --sources $(FINDINGS_FILES)
+
 # Scan shift through every chain, and the four-state reset check on RTL and netlists
 # make scan-sim, scan-sim-fails, xcheck-rtl, xcheck-netlist, xcheck-fails
 
