@@ -24,7 +24,7 @@ PYTHON ?= python3
 .PHONY: test test-model test-bench test-units model lock early signoff signoff-layout
 
 # project test command
-test: test-model test-bench test-units check-floorplan-fails
+test: test-model test-bench test-units findings-fails check-floorplan-fails
 
 test-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
