@@ -469,6 +469,7 @@ module gwd
   gwd_primq u_primq (
     .clk        (gpu_clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .pq_wr_en   (pq_wr_en),
     .pq_wr_row  (pq_wr_row),
     .pq_wr_data (pq_wr_data),

@@ -166,30 +166,33 @@ module gwd_bank
   assign address = 8'(write_go ? wr_row : read_row);
 
   gwd_sram_256x64 u_pos_lo (
-    .clk   (clk),
-    .ce    (write_low || read_go),
-    .we    (write_low),
-    .addr  (address),
-    .wdata (wr_payload[63:0]),
-    .rdata (rd_data[63:0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (write_low || read_go),
+    .we      (write_low),
+    .addr    (address),
+    .wdata   (wr_payload[63:0]),
+    .rdata   (rd_data[63:0])
   );
 
   gwd_sram_256x64 u_pos_hi (
-    .clk   (clk),
-    .ce    (write_high || read_go),
-    .we    (write_high),
-    .addr  (address),
-    .wdata (wr_payload[63:0]),
-    .rdata (rd_data[127:64])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (write_high || read_go),
+    .we      (write_high),
+    .addr    (address),
+    .wdata   (wr_payload[63:0]),
+    .rdata   (rd_data[127:64])
   );
 
   gwd_sram_256x32 u_attr (
-    .clk   (clk),
-    .ce    (write_low || read_go),
-    .we    (write_low),
-    .addr  (address),
-    .wdata (wr_payload[95:64]),
-    .rdata (rd_data[159:128])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (write_low || read_go),
+    .we      (write_low),
+    .addr    (address),
+    .wdata   (wr_payload[95:64]),
+    .rdata   (rd_data[159:128])
   );
 
   // ready bits, gated in groups of 32 rows

@@ -4,6 +4,7 @@ module gwd_primq
 (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             scan_en,
   input  logic [7:0]                       pq_wr_en,
   input  logic [7:0][7:0]                  pq_wr_row,
   input  logic [7:0][ENTRY_BITS-1:0]       pq_wr_data,
@@ -40,75 +41,83 @@ module gwd_primq
   end
 
   gwd_sram_256x34 u_queue_0 (
-    .clk   (clk),
-    .ce    (enable[0]),
-    .we    (pq_wr_en[0]),
-    .addr  (address[0]),
-    .wdata (pq_wr_data[0]),
-    .rdata (queue_data[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (enable[0]),
+    .we      (pq_wr_en[0]),
+    .addr    (address[0]),
+    .wdata   (pq_wr_data[0]),
+    .rdata   (queue_data[0])
   );
 
   gwd_sram_256x34 u_queue_1 (
-    .clk   (clk),
-    .ce    (enable[1]),
-    .we    (pq_wr_en[1]),
-    .addr  (address[1]),
-    .wdata (pq_wr_data[1]),
-    .rdata (queue_data[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (enable[1]),
+    .we      (pq_wr_en[1]),
+    .addr    (address[1]),
+    .wdata   (pq_wr_data[1]),
+    .rdata   (queue_data[1])
   );
 
   gwd_sram_256x34 u_queue_2 (
-    .clk   (clk),
-    .ce    (enable[2]),
-    .we    (pq_wr_en[2]),
-    .addr  (address[2]),
-    .wdata (pq_wr_data[2]),
-    .rdata (queue_data[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (enable[2]),
+    .we      (pq_wr_en[2]),
+    .addr    (address[2]),
+    .wdata   (pq_wr_data[2]),
+    .rdata   (queue_data[2])
   );
 
   gwd_sram_256x34 u_queue_3 (
-    .clk   (clk),
-    .ce    (enable[3]),
-    .we    (pq_wr_en[3]),
-    .addr  (address[3]),
-    .wdata (pq_wr_data[3]),
-    .rdata (queue_data[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (enable[3]),
+    .we      (pq_wr_en[3]),
+    .addr    (address[3]),
+    .wdata   (pq_wr_data[3]),
+    .rdata   (queue_data[3])
   );
 
   gwd_sram_256x34 u_queue_4 (
-    .clk   (clk),
-    .ce    (enable[4]),
-    .we    (pq_wr_en[4]),
-    .addr  (address[4]),
-    .wdata (pq_wr_data[4]),
-    .rdata (queue_data[4])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (enable[4]),
+    .we      (pq_wr_en[4]),
+    .addr    (address[4]),
+    .wdata   (pq_wr_data[4]),
+    .rdata   (queue_data[4])
   );
 
   gwd_sram_256x34 u_queue_5 (
-    .clk   (clk),
-    .ce    (enable[5]),
-    .we    (pq_wr_en[5]),
-    .addr  (address[5]),
-    .wdata (pq_wr_data[5]),
-    .rdata (queue_data[5])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (enable[5]),
+    .we      (pq_wr_en[5]),
+    .addr    (address[5]),
+    .wdata   (pq_wr_data[5]),
+    .rdata   (queue_data[5])
   );
 
   gwd_sram_256x34 u_queue_6 (
-    .clk   (clk),
-    .ce    (enable[6]),
-    .we    (pq_wr_en[6]),
-    .addr  (address[6]),
-    .wdata (pq_wr_data[6]),
-    .rdata (queue_data[6])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (enable[6]),
+    .we      (pq_wr_en[6]),
+    .addr    (address[6]),
+    .wdata   (pq_wr_data[6]),
+    .rdata   (queue_data[6])
   );
 
   gwd_sram_256x34 u_queue_7 (
-    .clk   (clk),
-    .ce    (enable[7]),
-    .we    (pq_wr_en[7]),
-    .addr  (address[7]),
-    .wdata (pq_wr_data[7]),
-    .rdata (queue_data[7])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (enable[7]),
+    .we      (pq_wr_en[7]),
+    .addr    (address[7]),
+    .wdata   (pq_wr_data[7]),
+    .rdata   (queue_data[7])
   );
 
   // read data select

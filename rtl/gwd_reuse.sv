@@ -203,21 +203,21 @@ module gwd_reuse #(
     end
   end
 
-  gwd_regfile_128x64 u_tag_0_0 (.clk (clk), .wen (tag_wen[0]), .waddr (tag_waddr[0]), .wdata (tag_wdata[0]),
+  gwd_regfile_128x64 u_tag_0_0 (.clk (clk), .scan_en (scan_en), .wen (tag_wen[0]), .waddr (tag_waddr[0]), .wdata (tag_wdata[0]),
                                 .ren (l1_valid), .raddr (tag_raddr[0]), .rdata (tag_rdata[0][0]));
-  gwd_regfile_128x64 u_tag_0_1 (.clk (clk), .wen (tag_wen[1]), .waddr (tag_waddr[1]), .wdata (tag_wdata[1]),
+  gwd_regfile_128x64 u_tag_0_1 (.clk (clk), .scan_en (scan_en), .wen (tag_wen[1]), .waddr (tag_waddr[1]), .wdata (tag_wdata[1]),
                                 .ren (l1_valid), .raddr (tag_raddr[0]), .rdata (tag_rdata[0][1]));
-  gwd_regfile_128x64 u_tag_1_0 (.clk (clk), .wen (tag_wen[0]), .waddr (tag_waddr[0]), .wdata (tag_wdata[0]),
+  gwd_regfile_128x64 u_tag_1_0 (.clk (clk), .scan_en (scan_en), .wen (tag_wen[0]), .waddr (tag_waddr[0]), .wdata (tag_wdata[0]),
                                 .ren (l1_valid), .raddr (tag_raddr[1]), .rdata (tag_rdata[1][0]));
-  gwd_regfile_128x64 u_tag_1_1 (.clk (clk), .wen (tag_wen[1]), .waddr (tag_waddr[1]), .wdata (tag_wdata[1]),
+  gwd_regfile_128x64 u_tag_1_1 (.clk (clk), .scan_en (scan_en), .wen (tag_wen[1]), .waddr (tag_waddr[1]), .wdata (tag_wdata[1]),
                                 .ren (l1_valid), .raddr (tag_raddr[1]), .rdata (tag_rdata[1][1]));
-  gwd_regfile_128x64 u_tag_2_0 (.clk (clk), .wen (tag_wen[0]), .waddr (tag_waddr[0]), .wdata (tag_wdata[0]),
+  gwd_regfile_128x64 u_tag_2_0 (.clk (clk), .scan_en (scan_en), .wen (tag_wen[0]), .waddr (tag_waddr[0]), .wdata (tag_wdata[0]),
                                 .ren (l1_valid), .raddr (tag_raddr[2]), .rdata (tag_rdata[2][0]));
-  gwd_regfile_128x64 u_tag_2_1 (.clk (clk), .wen (tag_wen[1]), .waddr (tag_waddr[1]), .wdata (tag_wdata[1]),
+  gwd_regfile_128x64 u_tag_2_1 (.clk (clk), .scan_en (scan_en), .wen (tag_wen[1]), .waddr (tag_waddr[1]), .wdata (tag_wdata[1]),
                                 .ren (l1_valid), .raddr (tag_raddr[2]), .rdata (tag_rdata[2][1]));
-  gwd_regfile_128x64 u_tag_3_0 (.clk (clk), .wen (tag_wen[0]), .waddr (tag_waddr[0]), .wdata (tag_wdata[0]),
+  gwd_regfile_128x64 u_tag_3_0 (.clk (clk), .scan_en (scan_en), .wen (tag_wen[0]), .waddr (tag_waddr[0]), .wdata (tag_wdata[0]),
                                 .ren (l1_valid), .raddr (tag_raddr[3]), .rdata (tag_rdata[3][0]));
-  gwd_regfile_128x64 u_tag_3_1 (.clk (clk), .wen (tag_wen[1]), .waddr (tag_waddr[1]), .wdata (tag_wdata[1]),
+  gwd_regfile_128x64 u_tag_3_1 (.clk (clk), .scan_en (scan_en), .wen (tag_wen[1]), .waddr (tag_waddr[1]), .wdata (tag_wdata[1]),
                                 .ren (l1_valid), .raddr (tag_raddr[3]), .rdata (tag_rdata[3][1]));
 
   // batch state

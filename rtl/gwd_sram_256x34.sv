@@ -1,6 +1,9 @@
-// Single-port 34-bit SRAM, one cycle read latency, data held until the next read
+// Single-port 34-bit SRAM, one cycle read latency, data held until the next read.
+// The macro's clock is gated by its chip enable, since a clock edge costs the macro energy
+// whether or not it is enabled; the gate is open during scan shift.
 module gwd_sram_256x34 (
   input  logic          clk,
+  input  logic          scan_en,
   input  logic          ce,
   input  logic          we,
   input  logic [7:0]    addr,
@@ -8,8 +11,17 @@ module gwd_sram_256x34 (
   output logic [34-1:0] rdata
 );
 
+  logic mem_clk;
+
+  gwd_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gclk        (mem_clk)
+  );
+
   fakeram7_256x34 u_mem (
-    .clk     (clk),
+    .clk     (mem_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -131,21 +131,23 @@ module gwd_staging
   end
 
   gwd_sram_256x32 u_stage_0 (
-    .clk   (clk),
-    .ce    (stg_we[0] | read_en[0]),
-    .we    (stg_we[0]),
-    .addr  (mem_addr[0]),
-    .wdata (stg_index[0]),
-    .rdata (mem_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (stg_we[0] | read_en[0]),
+    .we      (stg_we[0]),
+    .addr    (mem_addr[0]),
+    .wdata   (stg_index[0]),
+    .rdata   (mem_rdata[0])
   );
 
   gwd_sram_256x32 u_stage_1 (
-    .clk   (clk),
-    .ce    (stg_we[1] | read_en[1]),
-    .we    (stg_we[1]),
-    .addr  (mem_addr[1]),
-    .wdata (stg_index[1]),
-    .rdata (mem_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (stg_we[1] | read_en[1]),
+    .we      (stg_we[1]),
+    .addr    (mem_addr[1]),
+    .wdata   (stg_index[1]),
+    .rdata   (mem_rdata[1])
   );
 
   // read queues, one per macro
