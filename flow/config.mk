@@ -23,6 +23,8 @@ export GDS_ALLOW_EMPTY = fake.*
 export GWD_UTILIZATION = 62
 export GWD_ASPECT = 4:3
 export GWD_CORE_MARGIN = 2.7
+# The outline that 62% gave on the frozen RTL (specification, RTL freeze), width and height
+export GWD_OUTLINE = 274.320 205.740
 export GWD_MACRO_HALO = 1.0
 export GWD_BANK_CHANNEL = 10.8
 export GWD_SMALL_CHANNEL = 6.48
@@ -37,6 +39,7 @@ export TAPCELL_TCL = $(GWD_FLOW)/tapcell.tcl
 export PDN_TCL = $(GWD_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(GWD_FLOW)/pdn_ties.tcl
 export GWD_BUMP_PITCH = 50.0
+export GWD_M9_STEPS = 13
 
 # Placement
 # Every switching port gets a buffer next to its pin, between the pin and its
@@ -57,6 +60,7 @@ export GWD_TRUNK_BUFFER = BUFx12_ASAP7_75t_SL
 export GWD_TRUNK_STAGES = 2
 export GWD_CTS_MAX_SKEW = 30
 export GWD_MACRO_CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export GWD_MACRO_CLOCK_GATES = ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
 export GWD_MACRO_CLOCK_LATE = 10
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

@@ -45,27 +45,22 @@ dict for {leaf arrivals} $leaf_arrivals {
   dict set leaf_buffers $leaf [concat [dict get $leaf_places $leaf] $mean]
 }
 
-# Each macro gets a clock buffer of its own beside its clock pins, driven from
-# the net that feeds a nearby leaf buffer whose registers are near the mean,
-# so the macro sits one buffer below the same branch point as those
-# registers. A micron of distance is weighed like 0.5 ps of arrival. A macro
-# clock pin loads 25 fF, so on a leaf net it would slow that leaf's registers
-# and break the clock slew limit.
-set macro_pins [dict create]
-foreach entry $::gwd_macro_clock_pins {
-  lassign $entry inst_name pin_name
-  dict lappend macro_pins $inst_name $pin_name
-}
+# Entries come from cts_pre.tcl: {macro, macro pin, moved instance, moved
+# pin}. A macro behind clock gates has its gates' clock pins moved, one
+# gate for each macro clock pin, and the macro pin is where the arrival is
+# measured.
 set halo [expr { round($::env(GWD_MACRO_HALO) * $dbu) }]
-set sizes $::env(GWD_MACRO_CLOCK_BUFFERS)
-set first_master [[ord::get_db] findMaster [lindex $sizes 0]]
+set buffer_sizes $::env(GWD_MACRO_CLOCK_BUFFERS)
+set gate_sizes $::env(GWD_MACRO_CLOCK_GATES)
+set first_master [[ord::get_db] findMaster [lindex $buffer_sizes 0]]
 set row_height [[$first_master getSite] getHeight]
-set macro_buffers {}
-set index 0
-dict for {inst_name pins} $macro_pins {
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm [lindex $pins 0]]
-  lassign [iterm_centre $iterm] pin_x pin_y
+
+# The feed is the input net of the leaf buffer nearest the pin whose
+# registers are near the mean, so the macro sits one stage below the same
+# branch point as those registers. A micron of distance is weighed like
+# 0.5 ps of arrival.
+proc macro_feed { pin_x pin_y } {
+  upvar leaf_buffers leaf_buffers target target dbu dbu block block
   set best ""
   set best_cost 1e30
   dict for {leaf place} $leaf_buffers {
@@ -76,10 +71,29 @@ dict for {inst_name pins} $macro_pins {
       set best_cost $cost
     }
   }
-  set feed [[[$block findInst $best] findITerm A] getNet]
+  return [[[$block findInst $best] findITerm A] getNet]
+}
+
+# The stage is the macro's own clock gate, or for an ungated macro a clock
+# buffer of its own beside its clock pins. A macro clock pin loads 25 fF, so
+# on a leaf net it would slow that leaf's registers and break the clock slew
+# limit. An entry of stages is {instance, input pin, macro, macro pin, sizes}.
+set stages {}
+set buffer_count 0
+foreach entry $::gwd_macro_clock_pins {
+  lassign $entry macro_name macro_pin inst_name pin_name
+  set macro [$block findInst $macro_name]
+  lassign [iterm_centre [$macro findITerm $macro_pin]] pin_x pin_y
+  set feed [macro_feed $pin_x $pin_y]
+  if { $inst_name ne $macro_name } {
+    set gate [$block findInst $inst_name]
+    [$gate findITerm $pin_name] connect $feed
+    lappend stages [list $gate $pin_name $macro $macro_pin $gate_sizes]
+    continue
+  }
 
   # Just outside the halo on the pin side, on a whole row
-  set macro_box [$inst getBBox]
+  set macro_box [$macro getBBox]
   if { $pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x } {
     set x [expr { [$macro_box xMin] - $halo - [$first_master getWidth] }]
   } else {
@@ -87,55 +101,58 @@ dict for {inst_name pins} $macro_pins {
   }
   set core [$block getCoreArea]
   set y [expr { [$core yMin] + ($pin_y - [$core yMin]) / $row_height * $row_height }]
-  set buffer [odb::dbInst_create $block $first_master "clock_macro_buffer_$index"]
+  set buffer [odb::dbInst_create $block $first_master "clock_macro_buffer_$buffer_count"]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $feed
-  set net [odb::dbNet_create $block "clock_macro_$index"]
+  set net [odb::dbNet_create $block "clock_macro_$buffer_count"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  foreach pin_name $pins {
-    [$inst findITerm $pin_name] connect $net
-  }
-  lappend macro_buffers [list $buffer $inst $pins]
-  incr index
+  [$macro findITerm $macro_pin] connect $net
+  lappend stages [list $buffer A $macro $macro_pin $buffer_sizes]
+  incr buffer_count
 }
 detailed_placement
 
-# Each macro buffer takes the size that brings its macro nearest the mean
-proc size_macro_buffers { entries target } {
+# Each stage takes the size of its list that brings its macro pin nearest the mean
+proc size_macro_stages { stages target } {
   set choice [dict create]
-  foreach master_name $::env(GWD_MACRO_CLOCK_BUFFERS) {
-    set master [[ord::get_db] findMaster $master_name]
-    foreach entry $entries {
-      [lindex $entry 0] swapMaster $master
+  set most 0
+  foreach stage $stages {
+    set most [expr { max($most, [llength [lindex $stage 4]]) }]
+  }
+  for { set k 0 } { $k < $most } { incr k } {
+    foreach stage $stages {
+      set sizes [lindex $stage 4]
+      [lindex $stage 0] swapMaster [[ord::get_db] findMaster [lindex $sizes [expr { min($k, [llength $sizes] - 1) }]]]
     }
     estimate_parasitics -placement
-    foreach entry $entries {
-      lassign $entry buffer inst pins
-      set off [expr { [clock_arrival [$inst findITerm [lindex $pins 0]]] - $target }]
-      set name [$buffer getName]
+    foreach stage $stages {
+      lassign $stage inst pin macro macro_pin
+      set off [expr { [clock_arrival [$macro findITerm $macro_pin]] - $target }]
+      set name [$inst getName]
       if { ![dict exists $choice $name] || abs($off) < abs([lindex [dict get $choice $name] 1]) } {
-        dict set choice $name [list $master $off]
+        dict set choice $name [list [[$inst getMaster] getName] $off]
       }
     }
   }
   set late {}
-  foreach entry $entries {
-    set buffer [lindex $entry 0]
-    lassign [dict get $choice [$buffer getName]] master off
-    $buffer swapMaster $master
+  foreach stage $stages {
+    set inst [lindex $stage 0]
+    lassign [dict get $choice [$inst getName]] master_name off
+    $inst swapMaster [[ord::get_db] findMaster $master_name]
     if { $off > $::env(GWD_MACRO_CLOCK_LATE) } {
-      lappend late $entry
+      lappend late $stage
     }
   }
   return $late
 }
 
-# A macro still late with the largest buffer moves its feed one tree level up
-set late [size_macro_buffers $macro_buffers $target]
-foreach entry $late {
-  set input [[lindex $entry 0] findITerm A]
+# A macro still late at the best size moves its feed one tree level up
+set late [size_macro_stages $stages $target]
+foreach stage $late {
+  lassign $stage inst pin macro
+  set input [$inst findITerm $pin]
   set feed [$input getNet]
   set parent_input NULL
   foreach iterm [$feed getITerms] {
@@ -146,26 +163,28 @@ foreach entry $late {
   if { $parent_input != "NULL" && ![string match clock_trunk* [[$parent_input getNet] getName]] } {
     $input disconnect
     $input connect [$parent_input getNet]
-    puts "cts_post: [[lindex $entry 1] getName] fed one level up from [[$parent_input getNet] getName]"
+    puts "cts_post: [$macro getName] fed one level up from [[$parent_input getNet] getName]"
   }
 }
 if { [llength $late] > 0 } {
-  size_macro_buffers $late $target
+  size_macro_stages $late $target
 }
 detailed_placement
-set_dont_touch [get_cells clock_macro_buffer_*]
+foreach stage $stages {
+  [lindex $stage 0] setDoNotTouch 1
+}
 
 estimate_parasitics -placement
 set worst 0.0
 foreach entry $::gwd_macro_clock_pins {
-  lassign $entry inst_name pin_name
-  set arrival [clock_arrival [[$block findInst $inst_name] findITerm $pin_name]]
+  lassign $entry macro_name macro_pin
+  set arrival [clock_arrival [[$block findInst $macro_name] findITerm $macro_pin]]
   if { abs($arrival - $target) > abs($worst) } {
     set worst [expr { $arrival - $target }]
   }
 }
-puts [format "cts_post: %d macro clock pins on %d buffers, register mean arrival %.1f, worst macro pin off by %.1f" \
-  [llength $::gwd_macro_clock_pins] [llength $macro_buffers] $target $worst]
+puts [format "cts_post: %d macro clock pins, %d behind own buffers, register mean arrival %.1f, worst macro pin off by %.1f" \
+  [llength $::gwd_macro_clock_pins] $buffer_count $target $worst]
 report_clock_latency
 report_clock_skew
 

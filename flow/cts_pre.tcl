@@ -9,21 +9,45 @@ set clock_net [$clock_port getNet]
 # Clock wires are estimated on M5, where the upper tree levels are routed
 set_wire_rc -clock -layer M5
 
-# Macro clock pins are taken off the clock net here and joined to leaves of
-# the register tree in cts_post.tcl. Left on, the tree builder gives them a
-# branch of their own, which it balances against the registers only loosely.
-set ::gwd_macro_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if { [[$inst getMaster] isBlock] } {
-    lappend ::gwd_macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+# Macro clocks are taken off the clock net here and joined to leaves of the
+# register tree in cts_post.tcl. Left on, the tree builder gives them a branch
+# of their own, which it balances against the registers only loosely. Each
+# macro clock pin hangs behind a clock gate of its wrapper, so the gate's clock
+# pin is the one taken off. An entry is {macro, macro pin, moved instance,
+# moved pin}.
+proc gwd_macro_clock_entries { block clock_net } {
+  set entries {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$iterm isOutputSignal] } {
+        continue
+      }
+      set pin_name [[$iterm getMTerm] getName]
+      if { $net == $clock_net } {
+        lappend entries [list [$inst getName] $pin_name [$inst getName] $pin_name]
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set gate [$driver getInst]
+        if { [$driver isOutputSignal] && [regexp {^ICG} [[$gate getMaster] getName]] \
+               && [[$gate findITerm CLK] getNet] == $clock_net } {
+          lappend entries [list [$inst getName] $pin_name [$gate getName] CLK]
+        }
+      }
+    }
   }
+  return $entries
 }
+set ::gwd_macro_clock_pins [gwd_macro_clock_entries $block $clock_net]
 foreach entry $::gwd_macro_clock_pins {
-  lassign $entry inst_name pin_name
+  lassign $entry macro_name macro_pin inst_name pin_name
   [[$block findInst $inst_name] findITerm $pin_name] disconnect
 }
-puts "cts_pre: [llength $::gwd_macro_clock_pins] macro clock pins taken off gpu_clk"
+puts "cts_pre: [llength $::gwd_macro_clock_pins] macro clocks taken off gpu_clk"
 
 # Registers on the free clock, whose leaves can take the macros later
 set ::gwd_free_registers {}

@@ -49,7 +49,8 @@ floorplan: $(FLOORPLAN_DEF)
 
 # A new floorplan clears the later stages' results, so placement runs again
 $(FLOORPLAN_DEF): $(FLOW_WORK)/floorplan.sum
-	rm -rf $(FLOW_RESULTS) $(FLOW_ABS)/logs $(FLOW_ABS)/reports $(PLACED_DEF) $(FLOW_WORK)/place.sum
+	rm -rf $(FLOW_RESULTS) $(FLOW_ABS)/logs $(FLOW_ABS)/reports $(PLACED_DEF) \
+	  $(addprefix $(FLOW_WORK)/,place.sum cts.sum grt.sum route.sum final.sum)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(GWD_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(GWD_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc

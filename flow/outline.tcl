@@ -69,6 +69,20 @@ set die_height [expr { $core_height + 2 * $margin }]
 set sites [expr { int(round(($die_height * $ratio - 2 * $margin) / $site_width)) }]
 set core_width [expr { $sites * $site_width }]
 set die_width [expr { $core_width + 2 * $margin }]
+puts [format "outline: 62%% of this netlist gives a die of %.3f x %.3f um" $die_width $die_height]
+
+# From RTL freeze on, the die is the one that the frozen RTL gave, so that a
+# later netlist keeps the floorplan.
+if { [info exists ::env(GWD_OUTLINE)] && $::env(GWD_OUTLINE) ne "" } {
+  lassign $::env(GWD_OUTLINE) die_width die_height
+  set rows [expr { int(round(($die_height - 2 * $margin) / $row_height)) }]
+  set sites [expr { int(round(($die_width - 2 * $margin) / $site_width)) }]
+  set core_height [expr { $rows * $row_height }]
+  set core_width [expr { $sites * $site_width }]
+  if { abs($core_height + 2 * $margin - $die_height) > 1e-6 || abs($core_width + 2 * $margin - $die_width) > 1e-6 } {
+    error "outline: GWD_OUTLINE $die_width x $die_height is not whole rows and sites inside the margins"
+  }
+}
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \

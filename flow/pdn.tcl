@@ -12,12 +12,13 @@ set core_x0 [expr { [[$block getCoreArea] xMin] / double($dbu) }]
 set core_x1 [expr { [[$block getCoreArea] xMax] / double($dbu) }]
 
 # Bump columns alternate VDD and VSS every half bump pitch, centred on the
-# die, and pdn_ties.tcl widens the M9 strap under each. M8 runs parallel to the rails, so only
-# M9 can drop via stacks to them: narrow M9 straps at a thirteenth of the half
-# pitch put both nets over every row piece of 4.3 um or more, the narrowest
-# being those in the macro pin channels.
+# die. M8 runs parallel to the rails, so only M9 can drop via stacks to them:
+# M9 straps at an odd fraction of the half pitch (GWD_M9_STEPS) alternate
+# the nets under the bump columns and put both nets over every row piece of
+# 4.3 um or more, the narrowest being those in the macro pin channels.
+# pdn_ties.tcl widens them afterwards.
 set half_pitch [expr { $::env(GWD_BUMP_PITCH) / 2.0 }]
-set fine_step [expr { $half_pitch / 13.0 }]
+set fine_step [expr { $half_pitch / $::env(GWD_M9_STEPS) }]
 set centre [expr { $die_w / 2.0 }]
 set fine_width 0.4
 
@@ -43,10 +44,15 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.12 0.12} -max_columns 1 -max_rows 1
 
 # Macros: M5 over each macro to its M4 supply pins, M8 across it to the M9 straps
+# Each M5 and M8 crossing has a single-cut stack of three vias, about 28 ohm in
+# the kit's rules, so the M5 straps are half again as dense as the first grid's.
+# M8 at twice the density gave more stacks again, but in three layouts the
+# clock skew then came out at 66 to 80 ps, against 44 ps with this pitch. The
+# M8 straps stay under 1 um to keep the 0.5 um spacing class.
 define_pdn_grid -name macros -macro -cells {fakeram.* fakeregfile.*} \
   -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 2.16 -spacing 0.96 -offset 0.5
-add_pdn_stripe -grid macros -layer M8 -width 1.0 -pitch 5.4 -spacing 1.7 -offset 1.0
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 1.44 -spacing 0.6 -offset 0.5
+add_pdn_stripe -grid macros -layer M8 -width 0.96 -pitch 5.4 -spacing 1.74 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 
 # One cut row where M5 meets M8 over the macros: a full array under the 1 um

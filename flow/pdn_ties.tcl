@@ -1,4 +1,4 @@
-# M8 ties and bump straps, drawn after the grid
+# Wide M9 straps, M8 ties and full-width macro M8 straps, drawn after the grid
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -18,31 +18,44 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# bump straps
-# The M9 strap nearest each bump column is widened to 1.4 um, the most that
-# keeps the 1.0 um spacing of a wide strap to its neighbours' via stacks. A
-# separate wide strap there was dropped by the grid builder, since it
-# overlapped the narrow one.
-set bump_width [expr { round(1.4 * $dbu) }]
-set half_pitch [expr { round($::env(GWD_BUMP_PITCH) / 2.0 * $dbu) }]
-set centre [expr { [[$block getDieArea] xMax] / 2 }]
-set bump_tolerance [expr { round(0.5 * $dbu) }]
-set bump_count 0
-set k [expr { int(ceil(double([$core xMin] - $centre) / $half_pitch)) }]
-for { set x [expr { $centre + $k * $half_pitch }] } { $x < [$core xMax] } { incr x $half_pitch } {
-  set net_name [expr { $k % 2 == 0 ? "VDD" : "VSS" }]
-  incr k
-  foreach strap $straps {
-    lassign $strap strap_net sx0 sx1 sy0 sy1
-    set middle [expr { ($sx0 + $sx1) / 2 }]
-    if { $strap_net ne $net_name || abs($middle - $x) > $bump_tolerance } continue
-    set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
-    odb::dbSBox_create $wire $m9 [expr { $middle - $bump_width / 2 }] $sy0 \
-      [expr { $middle + $bump_width / 2 }] $sy1 STRIPE
-    incr bump_count
+# wide M9
+# M9 is thin in the kit's extraction rules (0.4 ohm a square), and at 0.4 um
+# a strap has 1 ohm per um. Each full-height strap is widened to 0.96 um, the
+# widest that keeps the 0.5 um spacing class, or less where a short strap of
+# the channel repair stands 0.5 um away. Drawn by the grid builder at that
+# width, the straps lost the via stacks of several narrow row pieces
+# (PDN-0179).
+set wide_half [expr { round(0.96 * $dbu) / 2 }]
+set wide_space [expr { round(0.5 * $dbu) }]
+set widened {}
+foreach strap $straps {
+  lassign $strap net_name sx0 sx1 sy0 sy1
+  if { $sy0 > [$core yMin] || $sy1 < [$core yMax] } {
+    lappend widened $strap
+    continue
   }
+  set middle [expr { ($sx0 + $sx1) / 2 }]
+  set half $wide_half
+  foreach other $straps {
+    lassign $other other_net ox0 ox1 oy0 oy1
+    if { $other eq $strap || $oy1 <= $sy0 || $oy0 >= $sy1 } continue
+    if { $ox0 >= $sx1 } {
+      set half [expr { min($half, $ox0 - $wide_space - $middle) }]
+    } elseif { $ox1 <= $sx0 } {
+      set half [expr { min($half, $middle - $ox1 - $wide_space) }]
+    }
+  }
+  set half [expr { $half / 2 * 2 }]
+  if { $half <= ($sx1 - $sx0) / 2 } {
+    lappend widened $strap
+    continue
+  }
+  set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+  odb::dbSBox_create $wire $m9 [expr { $middle - $half }] $sy0 [expr { $middle + $half }] $sy1 STRIPE
+  lappend widened [list $net_name [expr { $middle - $half }] [expr { $middle + $half }] $sy0 $sy1]
 }
-puts "pdn: $bump_count bump straps"
+set straps $widened
+puts "pdn: [llength $straps] M9 straps, full-height ones widened up to 0.96 um"
 
 # M8 ties
 # Narrow M8 straps tie the M9 straps together, so that each bump feeds every
@@ -120,3 +133,60 @@ foreach net_name {VSS VDD} first_rail {2 5} {
   }
 }
 puts "pdn: $tie_count M8 ties"
+
+# macro M8 ends
+# The grid builder ends a macro's M8 straps at the outermost M5 straps of
+# their net, so an M9 strap that crosses the macro outside that span, up to
+# 1.4 um from its edge, gets no via to it. Each such strap is extended to the
+# macro's edge and joined to those M9 straps with the builder's own M8 to M9
+# via.
+set macro_via NULL
+foreach via [$block getVias] {
+  if { [[$via getBottomLayer] getName] ne "M8" || [[$via getTopLayer] getName] ne "M9" } continue
+  set box [$via getBBox]
+  set via_w [expr { [$box xMax] - [$box xMin] }]
+  set via_h [expr { [$box yMax] - [$box yMin] }]
+  if { $via_w == round(0.4 * $dbu) && $via_h == round(0.96 * $dbu) } {
+    set macro_via $via
+  }
+}
+if { $macro_via == "NULL" } {
+  error "no M8 to M9 via of 0.4 x 0.96 um in the macro grids"
+}
+set macro_width_m8 [expr { round(0.96 * $dbu) }]
+set extended 0
+set joined 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } continue
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set pieces {}
+    foreach wire [$net getSWires] {
+      foreach piece [$wire getWires] {
+        if { [$piece isVia] || [[$piece getTechLayer] getName] ne "M8" } continue
+        if { [$piece yMax] - [$piece yMin] != $macro_width_m8 } continue
+        if { [$piece yMin] < [$box yMin] || [$piece yMax] > [$box yMax] } continue
+        if { [$piece xMax] <= [$box xMin] || [$piece xMin] >= [$box xMax] } continue
+        lappend pieces [list [$piece xMin] [$piece xMax] [$piece yMin] [$piece yMax]]
+      }
+    }
+    if { ![llength $pieces] } continue
+    set wire [odb::dbSWire_create $net ROUTED]
+    foreach piece $pieces {
+      lassign $piece px0 px1 py0 py1
+      odb::dbSBox_create $wire $m8 [$box xMin] $py0 [$box xMax] $py1 STRIPE
+      incr extended
+      foreach strap $straps {
+        lassign $strap strap_net sx0 sx1 sy0 sy1
+        set middle [expr { ($sx0 + $sx1) / 2 }]
+        if { $strap_net ne $net_name || $sy0 > $py0 || $sy1 < $py1 } continue
+        if { $middle - round(0.2 * $dbu) < [$box xMin] || $middle + round(0.2 * $dbu) > [$box xMax] } continue
+        if { $middle + round(0.2 * $dbu) > $px0 && $middle - round(0.2 * $dbu) < $px1 } continue
+        odb::dbSBox_create $wire $macro_via $middle [expr { ($py0 + $py1) / 2 }] STRIPE
+        incr joined
+      }
+    }
+  }
+}
+puts "pdn: $extended macro M8 straps taken to the macro edges, $joined more M9 straps joined"
