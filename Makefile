@@ -14,6 +14,8 @@ ROOT := $(CURDIR)
 BUILD := build
 SIGNOFF_CONFIG := signoff/gwd.toml
 PYTHON ?= python3
+# Sign-off checks that run side by side
+SIGNOFF_JOBS ?= 4
 
 -include tools/tools.mk
 -include tools/sim.mk
@@ -27,7 +29,7 @@ PYTHON ?= python3
 test: test-model test-bench test-units findings-fails check-floorplan-fails
 
 test-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
 
 test-model:
 	$(PYTHON) -m pytest -q model
@@ -46,13 +48,13 @@ early: $(PLACED_DEF)
 
 # layout and constraint checks of the routed design, for CI
 signoff-layout:
-	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,sdc,constrained,exceptions \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only placement,macros,grid,routing,sdc,constrained,exceptions \
 	  --out $(BUILD)/signoff/layout
 
 # From a clean checkout: synthesis, the flow to GDS, sign-off in full and the own checks
 # The own checks run even when sign-off fails, and the target fails if either does.
 signoff:
 	$(MAKE) synth equiv final equiv-final
-	status=0; signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=$$?; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/full || status=$$?; \
 	  $(MAKE) checks scan-sim xcheck-netlist XCHECK_NETLIST=$(BUILD)/flow/results/asap7/gwd/base/6_final.v \
 	  || status=1; exit $$status
