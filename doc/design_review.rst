@@ -164,7 +164,8 @@ to S5 come from a second review of the fixed plan.
      - The first restart beat goes out only after the 128-cycle sweep, and
        every answer before it is dropped.
      - Murphi window model (variant without the rule fails), run
-       test=findings
+       test=findings, which fails with the fix undone
+       (make findings-fails)
    * - M2
      - With WINDOW_BATCHES of REUSE_BATCHES + 2, the forget rule of S5 is
        not enough and the tiler gets an old vertex.
@@ -179,7 +180,8 @@ to S5 come from a second review of the fixed plan.
      - Each lane checks liveness against its own batch's serial, and a
        repeat takes the earlier slot only if it is live for that batch.
      - Murphi reuse model (variant without the rule fails), run
-       test=findings
+       test=findings, which fails with the fix undone
+       (make findings-fails)
    * - M4
      - The bypass of the last two allocations can hit an entry that a
        newer allocation has already replaced, so where cuts fall depends
@@ -187,7 +189,8 @@ to S5 come from a second review of the fixed plan.
      - minor
      - The bypass is merged into the read data by set and way before the
        compare.
-     - Murphi reuse model, run test=findings
+     - Murphi reuse model, run test=findings, which fails with the fix
+       undone in its bubble case (make findings-fails)
    * - M5
      - On meshes with rows of 128 quads or more, the second allocation of a
        cycle always replaces way 1 and overwrites live entries, and
@@ -195,7 +198,8 @@ to S5 come from a second review of the fixed plan.
      - serious
      - Write the new entry into the empty or older way. The bench mesh has
        rows of 96 quads and does not show it.
-     - reference model (perf on rows of 256 quads), run test=findings
+     - reference model (perf on rows of 256 quads), run test=findings,
+       which fails with the fix undone (make findings-fails)
    * - M6
      - With the vertex cut placed before a new vertex that would exceed the
        limit, a fan centre that hits 7 batches back, followed by three new
@@ -204,7 +208,8 @@ to S5 come from a second review of the fixed plan.
      - serious
      - The vertex cut falls right after the new vertex that fills the batch.
      - reference model; found by checking the specification against the
-       models' cut rule; run test=findings
+       models' cut rule; run test=findings, which fails with
+       the fix undone (make findings-fails)
    * - B1
      - A return write won its bank over an injection read. On the grid mesh
        every primitive needs about one read, so each lost read cost a cycle
@@ -220,9 +225,25 @@ to S5 come from a second review of the fixed plan.
      - ``iq_take`` leaves a register and reports the take of the cycle
        before.
      - unit bench inject
+   * - P1
+     - The first full sign-off run found a static drop of 18.7% on VDD and
+       22.3% on VSS, against 3%, worst at the tag register files. Of the
+       255 mW of workload power 147 mW came from the macros' clock edges,
+       taken in every cycle whether a macro was enabled or not. Much of the
+       rest of the drop lay in the macro grids' single-cut M5 to M8 stacks,
+       in M8 straps that stopped short of an M9 strap over the macro, and
+       in the 0.4 um M9 straps.
+     - serious
+     - Each macro's clock is gated by its enables (152 mW). The M9 straps
+       are 0.96 um wide, the macro grids have half again as many stacks and
+       reach every M9 strap over the macro, and the bump rows are offset so
+       that both nets have a row at the tag band. Open: the drop is still
+       above 3% (signoff/pending).
+     - sign-off ir, own check check-ir
 
 Rows M1 to M6 come from the model checks and the reference model, after
-the plan was fixed. Rows B1 and B2 come from the benches.
+the plan was fixed. Rows B1 and B2 come from the benches, and row P1 from
+the first full sign-off run.
 
 Two points were noted without being counted as faults. An empty core mask
 now keeps the previous mask. The kit's Verilog models of the macros OR each

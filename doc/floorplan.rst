@@ -334,56 +334,73 @@ Power grid
 layer      use                                                 width   pitch
 =========  ==================================================  ======  =====================================
 M1, M2     followpins on every row                             rail    0.54 um per rail
-M3 to M7   via stacks, and M5 straps over each macro on its    0.12    2.16 um over a macro
+M3 to M7   via stacks, and M5 straps over each macro on its    0.12    1.44 um over a macro
            M4 supply pins
-M8         straps across each macro, joining its M5 straps     1.0     5.4 um over a macro
-           to M9
+M8         straps across each macro, joining its M5 straps     0.96    5.4 um over a macro
+           to M9, drawn to the macro's edges
 M8         ties across the logic, each over a rail of its      0.3     1.62 um per net
            own net, joining the M9 straps through the rails'
            via stacks
-M9         fine straps, VDD and VSS alternating                0.4     25 / 13 = 1.92 um between straps
-M9         the fine strap nearest each bump column, widened    1.4     50 um per rail
+M9         straps, VDD and VSS alternating, drawn 0.4 um wide  0.96    25 / 13 = 1.92 um between straps
+           and widened afterwards
 =========  ==================================================  ======  =====================================
 
-The first routed layouts had only the fine M9 straps. Away from the macros a
-strap that no bump column met was fed through the rails alone, and the static
-drop came out about 114 mV against the 21 mV limit. The M8 ties are the
-remedy that this section foresaw. A tie lies exactly over a rail of its own
-net, so the rail's via stacks pass through it and join it to every M9 strap
-of that net that it crosses, and it keeps clear of the other net's stacks
-(the nearest is 0.27 um away, which leaves 0.06 um to its landing pad). A
-wider M8 strap, or one that the grid builder draws, covers the other net's
-rails and cuts their stacks, so the ties are drawn by the grid's post script
-and stop 1 um short of the macros, whose own M8 straps carry both nets. A
-separate 4 um bump strap overlapped the fine strap under it and was dropped
-by the grid builder; the fine strap there is widened to 1.4 um instead, the
-most that keeps a wide strap's 1.0 um spacing to its neighbours' stacks.
-
-Every fine M9 strap drops a single-cut via stack to each rail of its net
-that it crosses, so that a stack blocks little of M3 to M7. At 1.92 um both
-nets cross every row piece of 4.3 um or more, which includes the small pin
+Every M9 strap drops a single-cut via stack to each rail of its net that it
+crosses, so that a stack blocks little of M3 to M7. At 1.92 um both nets
+cross every row piece of 4.3 um or more, which includes the small pin
 channels. The cuts of the V6 to V8 stacks are spaced for the kit's cut
 pitch, which the default via arrays break.
 
+The grid's post script (``pdn_ties.tcl``) draws three things that the grid
+builder can't.
+
+* The M9 straps are widened from 0.4 to 0.96 um, the widest that keeps the
+  0.5 um spacing class. M9 has 0.4 ohm a square in the kit's extraction
+  rules, so a 0.4 um strap has 1 ohm per um. Built at full width by the grid
+  builder, the straps lost the via stacks of several narrow row pieces. A
+  short strap that the builder adds to repair a channel keeps the wide strap
+  beside it 0.5 um away.
+* The M8 ties join the M9 straps across the logic, so that each bump feeds
+  every M9 strap near it and not only the one under it. A tie lies exactly
+  over a rail of its own net, so the rail's via stacks pass through it, and
+  it keeps clear of the other net's stacks. The ties stop 1 um short of the
+  macros, whose own M8 straps carry both nets.
+* The grid builder ends a macro's M8 straps at the outermost M5 straps of
+  their net, so an M9 strap crossing the macro within about 1.4 um of its
+  edge got no via. The post script takes the M8 straps to the macro's edges
+  and adds those vias. At the tag register files, which are 8.36 um wide,
+  this joined a second M9 strap of the net.
+
+Each crossing of a macro's M5 and M8 straps has a single-cut stack of three
+vias, about 28 ohm in the kit's rules. A wider array blocks M6, the one
+horizontal signal layer over the macros, so the M5 straps are made denser
+instead, which gives a tag register file 30 to 36 stacks on each net, half
+again as many as before. Doubling the M8 straps too gave twice that, but in
+three layouts the clock skew then came out at 66 to 80 ps against 44 ps, so
+the M8 pitch stays at 5.4 um.
+
 The grid is fed from flip-chip bumps in a staggered array. The VDD bumps sit
-on a 50 um grid centred on the die and the VSS bumps on the same grid
-shifted by 25 um in x and in y, each at least 10 um inside the die edge.
-A bump's 16 um pad joins every M9 strap of its net that runs under it, and
-the IR analysis models it as a voltage source on each of those straps at the
-bump's row. For the
-first-estimate die this gives the positions below, and the bump script
-computes them again from the floorplan's DEF.
+on a 50 um grid centred on the die in x, with their rows 12.5 um above the
+die centre and its multiples of 50 um, and the VSS bumps on the same grid
+shifted by 25 um in x and in y, each at least 10 um inside the die edge. The
+row offset gives each net four rows and puts a row of each within 5 um of
+the tag register files, the densest load (VDD at 165.37 um, just below them,
+and VSS at 190.37 um, across them). A bump's 16 um pad joins every M9 strap
+of its net that runs under it, and the IR analysis models it as a voltage
+source on each of those straps at the bump's row. The bump script
+(``bumps.py --pitch 50 --row-offset 12.5``) computes the points from the
+floorplan's DEF.
 
-=====  =================================  ======================
-net    x                                  y
-=====  =================================  ======================
-VDD    34.81, 84.81, 134.81, 184.81,      51.12, 101.12, 151.12
-       234.81
-VSS    59.81, 109.81, 159.81, 209.81      26.12, 76.12, 126.12,
-                                          176.12
-=====  =================================  ======================
+=====  =====================================  ===============================
+net    x (um)                                 y (um)
+=====  =====================================  ===============================
+VDD    37.16, 87.16, 137.16, 187.16, 237.16   15.37, 65.37, 115.37, 165.37
+VSS    12.16, 62.16, 112.16, 162.16, 212.16,  40.37, 90.37, 140.37, 190.37
+       262.16
+=====  =====================================  ===============================
 
-That is 15 VDD and 16 VSS bumps, each serving about 3,300 um2 of the core.
+That is 20 VDD and 24 VSS bumps, serving about 2,700 and 2,200 um2 of the
+core each.
 
 IR budget
 ---------
@@ -399,16 +416,24 @@ total                                           147 mW
 
 The cell figure is a planning estimate, about 0.7 uW a cell, until the power
 analysis with the workload activity replaces it. At 0.7 V the block draws
-about 210 mA per rail, about 14 mA per bump, and 3% is 21 mV.
+about 210 mA per rail, about 10 mA per bump, and 3% is 21 mV.
 
-We estimate the drop from the kit's extraction rules, in which the M1 and
-M2 rails have about 30 ohm per um and the M9 straps about 0.36 ohm per
-square. Away from the macros the only horizontal path from a bump strap to
-the cells is the rails, about 8 ohm per square for each net, and the
-farthest cell is 25 um from a bump strap of its net. With about
-4.1 uA per um2 this gives about 10.5 mV. The bump strap adds about 5.5 mV
-between its bumps and the via stacks under 1 mV, about 17 mV in all. That
-is within the 21 mV limit but close to it, and it rests on the typical-only
-macro power and the estimate for the cells. If the static IR analysis shows
-more, horizontal M8 straps across the logic regions are the remedy, since
-M8 carries nothing else there.
+Sign-off's power analysis differs from this budget in two ways. The cells
+take about 20 mW on the workload, well below the estimate. The macros are
+counted twice over: sign-off adds the figures above to the energies of the
+macros' Liberty views, which charge 1.35 pJ at each clock edge for every
+macro size. With every macro clocked in every cycle those energies came to
+147 mW, and the workload power to 255 mW. The macro clock gates (see the
+specification, Clocking) bring them to about 45 mW and the total to
+152 mW, of which the figures above are 87 mW.
+
+In the kit's extraction rules the M1 rail has about 70 ohm per um, M9 has
+0.4 ohm a square, and a single cut has 6 to 17 ohm, so a stack from M5 to
+M8 has about 28 ohm. Sign-off's analysis of the first routed grid put most
+of the drop in three places: the long run of the 0.4 um M9 straps from the
+bump rows to the tag band, the single-cut M5 to M8 stacks over the macros
+(up to 1.4 mA and 39 mV in one stack at a tag register file), and M9 straps
+over a macro that had no via to its M8 straps. The grid above addresses all
+three. The analysis feeds each macro's current into its M4 pins at the
+macro's centre line, so the drop inside a macro's own grid counts in full.
+The figures of each run are in runs/.

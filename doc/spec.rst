@@ -576,11 +576,20 @@ points of the tree in the logic instead of being pulled out into the macro
 fields.
 
 Clock gates (``gwd_clock_gate``) sit on the ready sub-arrays, the return
-FIFOs, the fetch queue and the pipeline registers. Their test enable is
+FIFOs, the fetch queue, the pipeline registers and the macros. Their test enable is
 ``scan_en``, so every gate is open in mode shift. A gate's enable latch
 closes at the gate's own clock edge, which arrives earlier than the clock at
 its flops, so the gates are placed next to the flops they drive to keep that
 difference small.
+
+Every macro wrapper gates the macro's clock with the macro's own enable (the
+chip enable of an SRAM, and the write and read enables of a register file's
+two clocks). A macro takes energy at every clock edge whether or not it is
+enabled, and on the workload the macros are enabled in well under half of
+the cycles. Gating them took sign-off's workload power from 255 mW to 152 mW
+(see RTL freeze). The gate is the last stage of the macro's clock, so the
+clock script joins the gate's clock pin, not the macro's, to the register
+tree.
 
 Scan
 ----
@@ -683,6 +692,18 @@ RTL freeze
 The RTL is frozen at commit d8cfe51. From then on every change of rtl/
 needs a reason from a report, a review finding or a failing test, and its
 commit message gives it.
+
+=======================================  ==========================================
+change after freeze                      reason
+=======================================  ==========================================
+clock gates on every macro clock, in     sign-off's static IR drop of 18.7% on VDD
+the macro wrappers                       and 22.3% on VSS against 3%, with 147 mW
+                                         of the 255 mW workload power in the
+                                         macros' clock edges (review row P1)
+=======================================  ==========================================
+
+The outline stays the one below: the flow takes the die size from the
+specification (``GWD_OUTLINE``) instead of sizing it from a later netlist.
 
 The frozen RTL synthesizes to 72,841 cells (20,955 registers), and 62%
 starting utilization of cells, taps and macros over the core gives this

@@ -6,18 +6,18 @@ corner (SS) in mode func, in ps, before any clock tree (ideal clocks) up to
 the first routing; hold is at the fast corner (FF). Area
 is the placed design area of cells, taps and macros.
 
-==========================  ===================  =========  ========  =======  ========  =====  ==========  ====================================
-run                         stage reached        WNS (ps)   TNS (ps)  hold     overflow  DRC    area (um2)  record
-==========================  ===================  =========  ========  =======  ========  =====  ==========  ====================================
-first synthesis             synthesis            -128 (a)   n/a       n/a      n/a       n/a    30,632 (b)  2026-12-23-first-synthesis.rst
-first placement             detailed placement   -16.4      -63.4     not run  not run   not    33,545      2026-12-23-first-placement.rst
-                                                                                         run
-first bench                 RTL bench            n/a        n/a       n/a      n/a       n/a    n/a         2026-12-23-first-bench.rst
-second bench                RTL bench            n/a        n/a       n/a      n/a       n/a    n/a         2026-12-23-second-bench.rst
-third bench                 RTL bench            n/a        n/a       n/a      n/a       n/a    n/a         2026-12-23-third-bench.rst
-first routing               GDS                  +25.2      0         +5.5     3         0      56,439 (c)  2026-12-23-first-routing.rst
-first sign-off              full sign-off        +36.0 (d)  0         +2.5 (d) 3         0      56,439 (c)  2026-12-23-first-signoff.rst
-==========================  ===================  =========  ========  =======  ========  =====  ==========  ====================================
+====================  ==================  =========  ========  ========  ========  =======  ==========  ===================================
+run                   stage reached       WNS (ps)   TNS (ps)  hold      overflow  DRC      area (um2)  record
+====================  ==================  =========  ========  ========  ========  =======  ==========  ===================================
+first synthesis       synthesis           -128 (a)   n/a       n/a       n/a       n/a      30,632 (b)  2026-12-23-first-synthesis.rst
+first placement       detailed placement  -16.4      -63.4     not run   not run   not run  33,545      2026-12-23-first-placement.rst
+first bench           RTL bench           n/a        n/a       n/a       n/a       n/a      n/a         2026-12-23-first-bench.rst
+second bench          RTL bench           n/a        n/a       n/a       n/a       n/a      n/a         2026-12-23-second-bench.rst
+third bench           RTL bench           n/a        n/a       n/a       n/a       n/a      n/a         2026-12-23-third-bench.rst
+first routing         GDS                 +25.2      0         +5.5      3         0        56,439 (c)  2026-12-23-first-routing.rst
+first sign-off        full sign-off       +36.0 (d)  0         +2.5 (d)  3         0        56,439 (c)  2026-12-23-first-signoff.rst
+macro gates and grid  GDS, power and IR   +34.9      0         +6.7      3         0        56,439 (c)  2026-12-24-macro-gates-and-grid.rst
+====================  ==================  =========  ========  ========  ========  =======  ==========  ===================================
 
 (c) Die area. (d) Sign-off's own figures, worst over modes and corners.
 (a) Synthesis's own estimate of the layout; with ideal wires it reports
