@@ -44,20 +44,26 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.12 0.12} -max_columns 1 -max_rows 1
 
 # Macros: M5 over each macro to its M4 supply pins, M8 across it to the M9 straps
-# Each M5 and M8 crossing has a single-cut stack of three vias, about 28 ohm in
-# the kit's rules, so the M5 straps are half again as dense as the first grid's.
-# M8 at twice the density gave more stacks again, but in three layouts the
-# clock skew then came out at 66 to 80 ps, against 44 ps with this pitch. The
-# M8 straps stay under 1 um to keep the 0.5 um spacing class.
-define_pdn_grid -name macros -macro -cells {fakeram.* fakeregfile.*} \
+# The V5 cut of each M5 to M8 stack stays single (the kit's via rule spaces a
+# second cut out), so the stacks are made many rather than wide: two cut rows
+# in V6 and V7, and the tag register files and the 256x32 macros, the worst
+# drops, get M5 and M8 straps at twice the density. The other macros keep
+# wide M8 straps on the 5.4 um pitch, and at 1.7 um they need the 1 um
+# spacing class.
+define_pdn_grid -name dense -macro -cells {fakeregfile.* fakeram7_256x32} \
   -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 1.44 -spacing 0.6 -offset 0.5
-add_pdn_stripe -grid macros -layer M8 -width 0.96 -pitch 5.4 -spacing 1.74 -offset 1.0
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_stripe -grid dense -layer M5 -width 0.12 -pitch 0.96 -spacing 0.36 -offset 0.5
+add_pdn_stripe -grid dense -layer M8 -width 0.9 -pitch 2.8 -spacing 0.5 -offset 1.0
+add_pdn_connect -grid dense -layers {M4 M5}
+add_pdn_connect -grid dense -layers {M5 M8} -cut_pitch {0.12 0.12} -max_rows 2
+add_pdn_connect -grid dense -layers {M8 M9} -cut_pitch {0.12 0.12}
 
-# One cut row where M5 meets M8 over the macros: a full array under the 1 um
-# M8 strap blocked a fifth of the M6 tracks, the only horizontal layer there.
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.12 0.12} -max_rows 1
+define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeram7_256x34} \
+  -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 1.44 -spacing 0.60 -offset 0.5
+add_pdn_stripe -grid macros -layer M8 -width 1.7 -pitch 5.4 -spacing 1.0 -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.12 0.12} -max_rows 2
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.12 0.12}
 
 puts [format "pdn: M9 straps every %.3f um from x %.3f (%s)" $fine_step $fine_x $fine_net]

@@ -59,18 +59,19 @@ puts "pdn: [llength $straps] M9 straps, full-height ones widened up to 0.96 um"
 
 # M8 ties
 # Narrow M8 straps tie the M9 straps together, so that each bump feeds every
-# M9 strap near it and not only the one under it. Each lies over a rail of
-# its own net and clear of the other net's stacks, and it joins the M9 straps
-# through the rail's own via stacks, which pass through it. The grid builder
+# M9 strap near it and not only the one under it. One lies over every rail
+# of its net, clear of the other net's stacks, and it joins the M9 straps
+# through the rail's own via stacks, which pass through it. At 0.22 um the
+# ties of the two nets stand 0.05 um apart. The grid builder
 # takes a core layer parallel to the rails for one that the rails must reach,
 # so the ties are drawn here. They stop short of the macros, whose own M8
 # straps carry both nets, and end between M9 straps to keep clear of the
 # stacks' landing pads. A piece that crosses no M9 strap of its net is left
 # out, since nothing would feed it.
-set tie_width [expr { round(0.3 * $dbu) }]
-set tie_pitch [expr { round(1.62 * $dbu) }]
+set tie_width [expr { round(0.22 * $dbu) }]
+set tie_pitch [expr { round(0.54 * $dbu) }]
 set row_height [expr { round(0.27 * $dbu) }]
-set keepout [expr { round(1.0 * $dbu) }]
+set keepout [expr { round(1.1 * $dbu) }]
 set pad_clearance [expr { round(0.3 * $dbu) }]
 
 set macro_boxes {}
@@ -79,6 +80,22 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     lappend macro_boxes [list [expr { [$box xMin] - $keepout }] [expr { [$box yMin] - $keepout }] \
       [expr { [$box xMax] + $keepout }] [expr { [$box yMax] + $keepout }]]
+  }
+}
+
+# The macro grids' M8 straps run past the top edge of some macros. From
+# 0.5 um wide they need 0.5 um to a tie alongside them, and from 1 um, 1 um.
+set wide_m8 [expr { round(0.5 * $dbu) }]
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] ne "M8" } continue
+      set height [expr { [$box yMax] - [$box yMin] }]
+      if { $height < $wide_m8 } continue
+      set strap_space [expr { round(($height < $dbu ? 0.55 : 1.05) * $dbu) }]
+      lappend macro_boxes [list [expr { [$box xMin] - $keepout }] [expr { [$box yMin] - $strap_space }] \
+        [expr { [$box xMax] + $keepout }] [expr { [$box yMax] + $strap_space }]]
+    }
   }
 }
 
@@ -99,7 +116,7 @@ proc clear_end { x step } {
 }
 
 set tie_count 0
-foreach net_name {VSS VDD} first_rail {2 5} {
+foreach net_name {VSS VDD} first_rail {2 3} {
   set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
   for { set y [expr { [$core yMin] + $first_rail * $row_height }] } { $y < [$core yMax] } { incr y $tie_pitch } {
     set y0 [expr { $y - $tie_width / 2 }]
@@ -139,21 +156,15 @@ puts "pdn: $tie_count M8 ties"
 # their net, so an M9 strap that crosses the macro outside that span, up to
 # 1.4 um from its edge, gets no via to it. Each such strap is extended to the
 # macro's edge and joined to those M9 straps with the builder's own M8 to M9
-# via.
-set macro_via NULL
+# via for the strap's width.
+set macro_vias {}
 foreach via [$block getVias] {
   if { [[$via getBottomLayer] getName] ne "M8" || [[$via getTopLayer] getName] ne "M9" } continue
   set box [$via getBBox]
-  set via_w [expr { [$box xMax] - [$box xMin] }]
-  set via_h [expr { [$box yMax] - [$box yMin] }]
-  if { $via_w == round(0.4 * $dbu) && $via_h == round(0.96 * $dbu) } {
-    set macro_via $via
+  if { [$box xMax] - [$box xMin] == round(0.4 * $dbu) } {
+    dict set macro_vias [expr { [$box yMax] - [$box yMin] }] $via
   }
 }
-if { $macro_via == "NULL" } {
-  error "no M8 to M9 via of 0.4 x 0.96 um in the macro grids"
-}
-set macro_width_m8 [expr { round(0.96 * $dbu) }]
 set extended 0
 set joined 0
 foreach inst [$block getInsts] {
@@ -165,7 +176,8 @@ foreach inst [$block getInsts] {
     foreach wire [$net getSWires] {
       foreach piece [$wire getWires] {
         if { [$piece isVia] || [[$piece getTechLayer] getName] ne "M8" } continue
-        if { [$piece yMax] - [$piece yMin] != $macro_width_m8 } continue
+        if { ![dict exists $macro_vias [expr { [$piece yMax] - [$piece yMin] }]] } continue
+        if { [$piece yMax] - [$piece yMin] < $wide_m8 } continue
         if { [$piece yMin] < [$box yMin] || [$piece yMax] > [$box yMax] } continue
         if { [$piece xMax] <= [$box xMin] || [$piece xMin] >= [$box xMax] } continue
         lappend pieces [list [$piece xMin] [$piece xMax] [$piece yMin] [$piece yMax]]
@@ -183,7 +195,7 @@ foreach inst [$block getInsts] {
         if { $strap_net ne $net_name || $sy0 > $py0 || $sy1 < $py1 } continue
         if { $middle - round(0.2 * $dbu) < [$box xMin] || $middle + round(0.2 * $dbu) > [$box xMax] } continue
         if { $middle + round(0.2 * $dbu) > $px0 && $middle - round(0.2 * $dbu) < $px1 } continue
-        odb::dbSBox_create $wire $macro_via $middle [expr { ($py0 + $py1) / 2 }] STRIPE
+        odb::dbSBox_create $wire [dict get $macro_vias [expr { $py1 - $py0 }]] $middle [expr { ($py0 + $py1) / 2 }] STRIPE
         incr joined
       }
     }
