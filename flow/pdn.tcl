@@ -45,20 +45,10 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.12 0.12} -max_columns 1
 
 # Macros: M5 over each macro to its M4 supply pins, M8 across it to the M9 straps
 # The V5 cut of each M5 to M8 stack stays single (the kit's via rule spaces a
-# second cut out), so the stacks are made many rather than wide: two cut rows
-# in V6 and V7, and the tag register files and the 256x32 macros, the worst
-# drops, get M5 and M8 straps at twice the density. The other macros keep
-# wide M8 straps on the 5.4 um pitch, and at 1.7 um they need the 1 um
-# spacing class.
-define_pdn_grid -name dense -macro -cells {fakeregfile.* fakeram7_256x32} \
-  -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid dense -layer M5 -width 0.12 -pitch 0.96 -spacing 0.36 -offset 0.5
-add_pdn_stripe -grid dense -layer M8 -width 0.9 -pitch 2.8 -spacing 0.5 -offset 1.0
-add_pdn_connect -grid dense -layers {M4 M5}
-add_pdn_connect -grid dense -layers {M5 M8} -cut_pitch {0.12 0.12} -max_rows 2
-add_pdn_connect -grid dense -layers {M8 M9} -cut_pitch {0.12 0.12}
-
-define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeram7_256x34} \
+# second cut out), so V6 and V7 get two cut rows. The M8 straps are 1.7 um
+# wide, which needs the 1 um spacing class, so that they carry current
+# sideways to the ties of the logic around the macro (pdn_ties.tcl).
+define_pdn_grid -name macros -macro -cells {fakeram.* fakeregfile.*} \
   -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 1.44 -spacing 0.60 -offset 0.5
 add_pdn_stripe -grid macros -layer M8 -width 1.7 -pitch 5.4 -spacing 1.0 -offset 1.0

@@ -57,100 +57,6 @@ foreach strap $straps {
 set straps $widened
 puts "pdn: [llength $straps] M9 straps, full-height ones widened up to 0.96 um"
 
-# M8 ties
-# Narrow M8 straps tie the M9 straps together, so that each bump feeds every
-# M9 strap near it and not only the one under it. One lies over every rail
-# of its net, clear of the other net's stacks, and it joins the M9 straps
-# through the rail's own via stacks, which pass through it. At 0.22 um the
-# ties of the two nets stand 0.05 um apart. The grid builder
-# takes a core layer parallel to the rails for one that the rails must reach,
-# so the ties are drawn here. They stop short of the macros, whose own M8
-# straps carry both nets, and end between M9 straps to keep clear of the
-# stacks' landing pads. A piece that crosses no M9 strap of its net is left
-# out, since nothing would feed it.
-set tie_width [expr { round(0.22 * $dbu) }]
-set tie_pitch [expr { round(0.54 * $dbu) }]
-set row_height [expr { round(0.27 * $dbu) }]
-set keepout [expr { round(1.1 * $dbu) }]
-set pad_clearance [expr { round(0.3 * $dbu) }]
-
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr { [$box xMin] - $keepout }] [expr { [$box yMin] - $keepout }] \
-      [expr { [$box xMax] + $keepout }] [expr { [$box yMax] + $keepout }]]
-  }
-}
-
-# The macro grids' M8 straps run past the top edge of some macros. From
-# 0.5 um wide they need 0.5 um to a tie alongside them, and from 1 um, 1 um.
-set wide_m8 [expr { round(0.5 * $dbu) }]
-foreach net_name {VDD VSS} {
-  foreach wire [[$block findNet $net_name] getSWires] {
-    foreach box [$wire getWires] {
-      if { [$box isVia] || [[$box getTechLayer] getName] ne "M8" } continue
-      set height [expr { [$box yMax] - [$box yMin] }]
-      if { $height < $wide_m8 } continue
-      set strap_space [expr { round(($height < $dbu ? 0.55 : 1.05) * $dbu) }]
-      lappend macro_boxes [list [expr { [$box xMin] - $keepout }] [expr { [$box yMin] - $strap_space }] \
-        [expr { [$box xMax] + $keepout }] [expr { [$box yMax] + $strap_space }]]
-    }
-  }
-}
-
-proc clear_end { x step } {
-  upvar straps straps pad_clearance pad_clearance
-  set moved 1
-  while { $moved } {
-    set moved 0
-    foreach strap $straps {
-      lassign $strap net sx0 sx1
-      if { $x > $sx0 - $pad_clearance && $x < $sx1 + $pad_clearance } {
-        set x [expr { $step > 0 ? $sx1 + $pad_clearance : $sx0 - $pad_clearance }]
-        set moved 1
-      }
-    }
-  }
-  return $x
-}
-
-set tie_count 0
-foreach net_name {VSS VDD} first_rail {2 3} {
-  set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
-  for { set y [expr { [$core yMin] + $first_rail * $row_height }] } { $y < [$core yMax] } { incr y $tie_pitch } {
-    set y0 [expr { $y - $tie_width / 2 }]
-    set y1 [expr { $y + $tie_width / 2 }]
-    set spans {}
-    set x [$core xMin]
-    foreach cut [lsort -integer -index 0 [lmap box $macro_boxes {
-        lassign $box bx0 by0 bx1 by1
-        if { $by0 < $y1 && $by1 > $y0 } { list $bx0 $bx1 } else { continue } }]] {
-      lassign $cut cx0 cx1
-      if { $cx0 > $x } { lappend spans [list $x $cx0] }
-      set x [expr { max($x, $cx1) }]
-    }
-    if { [$core xMax] > $x } { lappend spans [list $x [$core xMax]] }
-    foreach span $spans {
-      lassign $span x0 x1
-      set x0 [clear_end $x0 1]
-      set x1 [clear_end $x1 -1]
-      if { $x1 - $x0 < $keepout } continue
-      set crossings 0
-      foreach strap $straps {
-        lassign $strap strap_net sx0 sx1 sy0 sy1
-        if { $strap_net eq $net_name && $sx0 > $x0 && $sx1 < $x1 && $sy0 < $y0 && $sy1 > $y1 } {
-          incr crossings
-        }
-      }
-      if { $crossings == 0 } continue
-      odb::dbSBox_create $wire $m8 $x0 $y0 $x1 $y1 STRIPE
-      incr tie_count
-    }
-  }
-}
-puts "pdn: $tie_count M8 ties"
-
 # macro M8 ends
 # The grid builder ends a macro's M8 straps at the outermost M5 straps of
 # their net, so an M9 strap that crosses the macro outside that span, up to
@@ -165,6 +71,7 @@ foreach via [$block getVias] {
     dict set macro_vias [expr { [$box yMax] - [$box yMin] }] $via
   }
 }
+set wide_m8 [expr { round(0.5 * $dbu) }]
 set extended 0
 set joined 0
 foreach inst [$block getInsts] {
@@ -202,3 +109,174 @@ foreach inst [$block getInsts] {
   }
 }
 puts "pdn: $extended macro M8 straps taken to the macro edges, $joined more M9 straps joined"
+
+# M8 ties
+# Narrow M8 straps tie the M9 straps together, so that each bump feeds every
+# M9 strap near it and not only the one under it. One lies over every rail
+# of its net, clear of the other net's stacks, and it joins the M9 straps
+# through the rail's own via stacks, which pass through it. At 0.22 um the
+# ties of the two nets stand 0.05 um apart. The grid builder takes a core
+# layer parallel to the rails for one that the rails must reach,
+# so the ties are drawn here. They end between M9 straps to keep clear of
+# the stacks' landing pads, and a piece that crosses no M9 strap of its net
+# and meets no macro strap is left out, since nothing would feed it.
+set tie_width [expr { round(0.22 * $dbu) }]
+set tie_pitch [expr { round(0.54 * $dbu) }]
+set row_height [expr { round(0.27 * $dbu) }]
+set keepout [expr { round(1.1 * $dbu) }]
+set pad_clearance [expr { round(0.3 * $dbu) }]
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr { [$box xMin] - $keepout }] [expr { [$box yMin] - $keepout }] \
+      [expr { [$box xMax] + $keepout }] [expr { [$box yMax] + $keepout }] \
+      [list [$box xMin] [$box xMax]]]
+  }
+}
+
+# The macro grids' M8 straps run past the top edge of some macros. From
+# 0.5 um wide they need 0.5 um to a tie alongside them, and from 1 um, 1 um.
+set macro_extents [lmap inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } continue
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] ne "M8" } continue
+      set height [expr { [$box yMax] - [$box yMin] }]
+      if { $height < $wide_m8 } continue
+      set inside 0
+      foreach extent $macro_extents {
+        lassign $extent mx0 my0 mx1 my1
+        if { [$box xMin] >= $mx0 && [$box xMax] <= $mx1 && [$box yMin] >= $my0 && [$box yMax] <= $my1 } {
+          set inside 1
+        }
+      }
+      if { $inside } continue
+      set strap_space [expr { round(($height < $dbu ? 0.55 : 1.05) * $dbu) }]
+      lappend macro_boxes [list [expr { [$box xMin] - $keepout }] [expr { [$box yMin] - $strap_space }] \
+        [expr { [$box xMax] + $keepout }] [expr { [$box yMax] + $strap_space }] {}]
+    }
+  }
+}
+
+# The macro box of the cut that ends (side 1) or starts (side 0) at x, when
+# no strap keepout cuts the tie there too
+proc cut_macro { cuts x side } {
+  set found {}
+  foreach cut $cuts {
+    lassign $cut cx0 cx1 macro
+    if { $cx0 < $x && $cx1 > $x } { return {} }
+    if { ($side ? $cx1 : $cx0) != $x } continue
+    if { $macro eq "" } { return {} }
+    set found $macro
+  }
+  return $found
+}
+
+proc clear_end { x step } {
+  upvar straps straps pad_clearance pad_clearance
+  set moved 1
+  while { $moved } {
+    set moved 0
+    foreach strap $straps {
+      lassign $strap net sx0 sx1
+      if { $x > $sx0 - $pad_clearance && $x < $sx1 + $pad_clearance } {
+        set x [expr { $step > 0 ? $sx1 + $pad_clearance : $sx0 - $pad_clearance }]
+        set moved 1
+      }
+    }
+  }
+  return $x
+}
+
+# A tie that lies within a macro M8 strap of its own net runs on across
+# the macro's halo into the strap, so that the macro grid feeds the logic
+# beside it sideways and not only through the M9 straps. Other ties stop
+# short of the macro. A tie closer than the 40 nm minimum step to the
+# strap's edge stops short too.
+proc own_strap_end { net_name y0 y1 edge } {
+  upvar macro_straps macro_straps min_step min_step
+  foreach piece $macro_straps {
+    lassign $piece piece_net px0 px1 py0 py1
+    if { $piece_net ne $net_name || ($px0 != $edge && $px1 != $edge) } continue
+    if { $y0 - $py0 >= $min_step && $py1 - $y1 >= $min_step } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set macro_straps {}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] ne "M8" } continue
+      if { [$box yMax] - [$box yMin] < $wide_m8 } continue
+      lappend macro_straps [list $net_name [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+}
+
+set tie_count 0
+set joined_ties 0
+set overlap [expr { round(0.1 * $dbu) }]
+set min_step [expr { round(0.04 * $dbu) }]
+foreach net_name {VSS VDD} first_rail {2 3} {
+  set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+  for { set y [expr { [$core yMin] + $first_rail * $row_height }] } { $y < [$core yMax] } { incr y $tie_pitch } {
+    set y0 [expr { $y - $tie_width / 2 }]
+    set y1 [expr { $y + $tie_width / 2 }]
+    set cuts [lsort -integer -index 0 [lmap box $macro_boxes {
+        lassign $box bx0 by0 bx1 by1 macro
+        if { $by0 < $y1 && $by1 > $y0 } { list $bx0 $bx1 $macro } else { continue } }]]
+    set spans {}
+    set x [$core xMin]
+    set left {}
+    foreach cut $cuts {
+      lassign $cut cx0 cx1 macro
+      if { $cx0 > $x } {
+        lappend spans [list $x $cx0 $left [cut_macro $cuts $cx0 0]]
+      }
+      if { $cx1 > $x } {
+        set x $cx1
+        set left [cut_macro $cuts $cx1 1]
+      }
+    }
+    if { [$core xMax] > $x } { lappend spans [list $x [$core xMax] $left {}] }
+    foreach span $spans {
+      lassign $span x0 x1 left_macro right_macro
+      set joins 0
+      if { $left_macro ne "" && [own_strap_end $net_name $y0 $y1 [lindex $left_macro 1]] } {
+        set x0 [expr { [lindex $left_macro 1] - $overlap }]
+        incr joins
+      } else {
+        set x0 [clear_end $x0 1]
+      }
+      if { $right_macro ne "" && [own_strap_end $net_name $y0 $y1 [lindex $right_macro 0]] } {
+        set x1 [expr { [lindex $right_macro 0] + $overlap }]
+        incr joins
+      } else {
+        set x1 [clear_end $x1 -1]
+      }
+      if { $x1 - $x0 < $keepout } continue
+      set crossings $joins
+      foreach strap $straps {
+        lassign $strap strap_net sx0 sx1 sy0 sy1
+        if { $strap_net eq $net_name && $sx0 > $x0 && $sx1 < $x1 && $sy0 < $y0 && $sy1 > $y1 } {
+          incr crossings
+        }
+      }
+      if { $crossings == 0 } continue
+      odb::dbSBox_create $wire $m8 $x0 $y0 $x1 $y1 STRIPE
+      incr tie_count
+      incr joined_ties $joins
+    }
+  }
+}
+puts "pdn: $tie_count M8 ties, $joined_ties ends joined to macro M8 straps"
+
