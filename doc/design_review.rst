@@ -235,10 +235,12 @@ to S5 come from a second review of the fixed plan.
        in the 0.4 um M9 straps.
      - serious
      - Each macro's clock is gated by its enables (152 mW). The M9 straps
-       are 0.96 um wide, the macro grids have half again as many stacks and
-       reach every M9 strap over the macro, and the bump rows are offset so
-       that both nets have a row at the tag band. Open: the drop is still
-       above 3% (signoff/pending).
+       are 0.96 um wide, an M8 tie runs over every rail and into the macro
+       M8 straps of its net, the macro stacks have two cuts in V6 and V7,
+       the macro M8 straps are 1.7 um wide and reach every M9 strap over
+       the macro, the bump rows are offset so that both nets have a row at
+       the tag band, and each pad feeds its straps along its length.
+       Sign-off's drop is 2.46% on VDD and 1.35% on VSS.
      - sign-off ir, own check check-ir
 
 Rows M1 to M6 come from the model checks and the reference model, after

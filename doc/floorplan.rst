@@ -336,11 +336,11 @@ layer      use                                                 width   pitch
 M1, M2     followpins on every row                             rail    0.54 um per rail
 M3 to M7   via stacks, and M5 straps over each macro on its    0.12    1.44 um over a macro
            M4 supply pins
-M8         straps across each macro, joining its M5 straps     0.96    5.4 um over a macro
+M8         straps across each macro, joining its M5 straps     1.7     5.4 um over a macro
            to M9, drawn to the macro's edges
-M8         ties across the logic, each over a rail of its      0.3     1.62 um per net
-           own net, joining the M9 straps through the rails'
-           via stacks
+M8         ties across the logic, one over every rail,         0.22    0.54 um per net
+           joining the M9 straps through the rails' via
+           stacks, and the macro M8 straps of their net
 M9         straps, VDD and VSS alternating, drawn 0.4 um wide  0.96    25 / 13 = 1.92 um between straps
            and widened afterwards
 =========  ==================================================  ======  =====================================
@@ -363,21 +363,26 @@ builder can't.
 * The M8 ties join the M9 straps across the logic, so that each bump feeds
   every M9 strap near it and not only the one under it. A tie lies exactly
   over a rail of its own net, so the rail's via stacks pass through it, and
-  it keeps clear of the other net's stacks. The ties stop 1 um short of the
-  macros, whose own M8 straps carry both nets.
+  it keeps clear of the other net's stacks. At 0.22 um the ties of the two
+  nets stand 0.05 um apart. A tie that lies within a macro M8 strap of its
+  own net, at least 40 nm (the minimum step) inside its edges, runs across
+  the macro's halo into that strap. That joins each macro's grid sideways
+  to the logic around it. Other ties stop 1.1 um short of the macros, and
+  0.5 or 1 um from a macro's M8 strap that runs past the macro's edge.
 * The grid builder ends a macro's M8 straps at the outermost M5 straps of
   their net, so an M9 strap crossing the macro within about 1.4 um of its
   edge got no via. The post script takes the M8 straps to the macro's edges
-  and adds those vias. At the tag register files, which are 8.36 um wide,
-  this joined a second M9 strap of the net.
+  and adds those vias. This is done before the ties are drawn, so that the
+  ties meet the straps at the macro's edge.
 
-Each crossing of a macro's M5 and M8 straps has a single-cut stack of three
-vias, about 28 ohm in the kit's rules. A wider array blocks M6, the one
-horizontal signal layer over the macros, so the M5 straps are made denser
-instead, which gives a tag register file 30 to 36 stacks on each net, half
-again as many as before. Doubling the M8 straps too gave twice that, but in
-three layouts the clock skew then came out at 66 to 80 ps against 44 ps, so
-the M8 pitch stays at 5.4 um.
+Each crossing of a macro's M5 and M8 straps has a via stack with one V5 cut
+and two cuts in V6 and in V7, about 20 ohm in the kit's rules. The kit's
+via rule for V5 spaces a second cut out. The M8 straps over the macros are
+1.7 um wide, which needs the 1 um spacing class, so that they carry current
+sideways to the ties. With the ties joined to them, a denser macro grid
+over the tag register files (M5 and M8 at twice the density) was no longer
+needed. It had raised the clock skew from 49 to 55 ps, since its stacks
+take M6 and M7 tracks.
 
 The grid is fed from flip-chip bumps in a staggered array. The VDD bumps sit
 on a 50 um grid centred on the die in x, with their rows 12.5 um above the
@@ -386,10 +391,11 @@ shifted by 25 um in x and in y, each at least 10 um inside the die edge. The
 row offset gives each net four rows and puts a row of each within 5 um of
 the tag register files, the densest load (VDD at 165.37 um, just below them,
 and VSS at 190.37 um, across them). A bump's 16 um pad joins every M9 strap
-of its net that runs under it, and the IR analysis models it as a voltage
-source on each of those straps at the bump's row. The bump script
-(``bumps.py --pitch 50 --row-offset 12.5``) computes the points from the
-floorplan's DEF.
+of its net that runs under it along the pad's length, and the IR analysis
+models it as voltage sources on each of those straps every 2 um within
+7 um of the bump's row. The bump script
+(``bumps.py --pitch 50 --row-offset 12.5 --pad-step 2``) computes the points
+from the floorplan's DEF.
 
 =====  =====================================  ===============================
 net    x (um)                                 y (um)
@@ -427,13 +433,18 @@ macro size. With every macro clocked in every cycle those energies came to
 specification, Clocking) bring them to about 45 mW and the total to
 152 mW, of which the figures above are 87 mW.
 
-In the kit's extraction rules the M1 rail has about 70 ohm per um, M9 has
-0.4 ohm a square, and a single cut has 6 to 17 ohm, so a stack from M5 to
-M8 has about 28 ohm. Sign-off's analysis of the first routed grid put most
-of the drop in three places: the long run of the 0.4 um M9 straps from the
-bump rows to the tag band, the single-cut M5 to M8 stacks over the macros
-(up to 1.4 mA and 39 mV in one stack at a tag register file), and M9 straps
-over a macro that had no via to its M8 straps. The grid above addresses all
-three. The analysis feeds each macro's current into its M4 pins at the
-macro's centre line, so the drop inside a macro's own grid counts in full.
+In the kit's extraction rules the M1 rail has about 70 ohm per um, M9 and
+M8 have 0.4 ohm a square, and a single cut has 6 to 17 ohm, so a
+single-cut stack from M5 to M8 has about 28 ohm. Sign-off's analysis of
+the first routed grid put most of the drop in three places: the long run of
+the 0.4 um M9 straps from the bump rows to the tag band, the single-cut M5
+to M8 stacks over the macros (up to 1.4 mA and 39 mV in one stack at a tag
+register file), and M9 straps over a macro that had no via to its M8
+straps. Once those were mended, the sideways path between M9 straps
+through M8 was what remained: the ties stopped short of every macro, so a
+macro's grid reached the logic beside it only through the M9 straps.
+The analysis spreads each macro's current over the nodes of its M4 supply
+pins, so the drop inside a macro's own grid counts in full. On the
+workload, the grid above keeps the drop to 17.2 mV (2.46%) on VDD, at a
+tag register file, and 9.4 mV on VSS.
 The figures of each run are in runs/.

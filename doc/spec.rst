@@ -190,7 +190,12 @@ instead, so no hit crosses a draw.
 A batch retires, in ring order, when the ready bits of all its new vertices
 are set (read through ``chk_batch`` and ``chk_ready``), every one of its
 primitives has left the fetch stage, and the batch before it has retired. A
-batch with no primitive retires on its vertices alone. A batch with no new
+batch with no primitive retires on its vertices alone. Because an entry is
+written one primitive late, the last primitive of a batch reaches the queue
+only once the next primitive, which belongs to a later batch, or the end of
+the draw is known, and the batch can't retire before then. With
+``tile_ready`` held low no primitive leaves the fetch stage, so no batch
+with primitives retires and none is freed. A batch with no new
 vertex is never dispatched. The slots and entries of a batch are freed when
 the batch REUSE_BATCHES + 1 later has retired, and its ready bits are cleared
 when it opens again.

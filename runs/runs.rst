@@ -17,6 +17,9 @@ third bench           RTL bench           n/a        n/a       n/a       n/a    
 first routing         GDS                 +25.2      0         +5.5      3         0        56,439 (c)  2026-12-23-first-routing.rst
 first sign-off        full sign-off       +36.0 (d)  0         +2.5 (d)  3         0        56,439 (c)  2026-12-23-first-signoff.rst
 macro gates and grid  GDS, power and IR   +34.9      0         +6.7      3         0        56,439 (c)  2026-12-24-macro-gates-and-grid.rst
+macro grids and pads  GDS, power and IR   +21.0      0         +5.2      4         0        56,439 (c)  2026-12-24-macro-grids-and-pads.rst
+first passing run     full sign-off       +32.2 (d)  0         +3.3 (d)  6         0        56,439 (c)  2026-12-24-macro-grids-and-pads.rst
+final grid sign-off   full sign-off       +26.5 (d)  0         +4.6 (d)  4         0        56,439 (c)  2026-12-24-macro-grids-and-pads.rst
 ====================  ==================  =========  ========  ========  ========  =======  ==========  ===================================
 
 (c) Die area. (d) Sign-off's own figures, worst over modes and corners.
