@@ -46,9 +46,12 @@ lock:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# layout and constraint checks of the routed design, for CI
+# layout checks of the routed design, for CI
+# The constraint checks (sdc, constrained, exceptions) judge the same items in the early run
+# on the placed layout in a few minutes, while on the routed layout their timing audit takes
+# 26 minutes on one thread; the full run still makes them on the routed layout.
 signoff-layout:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only placement,macros,grid,routing,sdc,constrained,exceptions \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only placement,macros,grid,routing \
 	  --out $(BUILD)/signoff/layout
 
 # From a clean checkout: synthesis, the flow to GDS, sign-off in full and the own checks
