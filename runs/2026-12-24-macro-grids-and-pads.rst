@@ -129,3 +129,15 @@ lane's primitive bit, so the mutant writes that entry a cycle early, and
 the held entry rewrites it in the next cycle, before the injector counts
 it; the strips and workload runs pass with that change alone. Neither
 survivor shows at the ports, and no test was found that kills them.
+
+Release run
+-----------
+
+``signoff run signoff/gwd.toml -j 4 --release`` on the layout of commit
+cef0c27, with commit 4fc3051 checked out, also passed, and compared the
+figures with runs/signoff.csv:
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gwd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
