@@ -11,7 +11,7 @@ bit per slot lets the injector release each primitive to the tiler, in API
 order, as soon as its three vertices are in.
 
 The block is built flat in ASAP7, with one clock, 42 SRAM macros and about
-85,000 cells. What is seen at the ports is given in Phuket-GWD interface, and
+72,000 cells. What is seen at the ports is given in Phuket-GWD interface, and
 the layout in Phuket-GWD floorplan.
 
 ::
@@ -596,6 +596,18 @@ the cycles. Gating them took sign-off's workload power from 255 mW to 152 mW
 clock script joins the gate's clock pin, not the macro's, to the register
 tree.
 
+Power
+-----
+
+The macros have no power data of their own. For the IR analysis each
+256x64 macro counts 3 mW and each smaller macro 1.5 mW at full load, 87 mW
+for the 42. The kit's placeholder Liberty views of the macros also charge
+1.35 pJ at each clock edge, whatever the macro size, and sign-off adds the
+figures above to those energies. On the workload, with the macro clocks
+gated, the Liberty energies come to about 45 mW, so sign-off's power and IR
+analysis is pessimistic by that much. We hold the grid to sign-off's figure
+all the same, so the block's own drop has that margin in hand.
+
 Scan
 ----
 
@@ -709,6 +721,11 @@ the macro wrappers                       and 22.3% on VSS against 3%, with 147 m
 
 The outline stays the one below: the flow takes the die size from the
 specification (``GWD_OUTLINE``) instead of sizing it from a later netlist.
+
+The first estimate of the block was about 85,000 cells. Trial synthesis
+gave about 72,000 at the largest accepted window (64 batches), and that is
+the planned size. The design is neither padded up to the first estimate nor
+cut down to a smaller window.
 
 The frozen RTL synthesizes to 72,841 cells (20,955 registers), and 62%
 starting utilization of cells, taps and macros over the core gives this

@@ -1,6 +1,8 @@
 kind = "block"
 kit = "asap7"
-cells = 170000
+# The planned size is about 72,000 cells, from trial synthesis at the largest accepted window
+# (64 batches). cells is set at twice that, as headroom for synthesis settings.
+cells = 144000
 
 [limits]
 ir_drop_pct = 3
@@ -79,3 +81,9 @@ min = 0.9
 [[goal]]
 figure = "bench_max_return_to_tiler_cycles"
 max = 11
+
+# Outline fixed at RTL freeze: 274.320 x 205.740 um, 4:3 at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 56400
+max = 56440
