@@ -5,7 +5,7 @@
 # make synth           synthesis of gwd
 # make place           floorplan and placement
 # make early           sign-off's early check on the placed layout
-# make final           clock tree, routing and GDS
+# make final           clock tree, routing, GDS and the post-route ECO
 # make checks          own layout and timing checks of the final layout
 # make signoff         from a clean checkout to GDS, sign-off in full and the own checks, outside CI
 
@@ -59,5 +59,5 @@ signoff-layout:
 signoff:
 	$(MAKE) synth equiv final equiv-final
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/full || status=$$?; \
-	  $(MAKE) checks scan-sim xcheck-netlist XCHECK_NETLIST=$(BUILD)/flow/results/asap7/gwd/base/6_final.v \
+	  $(MAKE) checks scan-sim xcheck-netlist XCHECK_NETLIST=$(BUILD)/flow/results/asap7/gwd/base/7_eco.v \
 	  || status=1; exit $$status

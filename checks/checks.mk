@@ -12,9 +12,9 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # inputs
 CHECK_STAGES ?= $(BUILD)/flow/results/asap7/gwd/base
-CHECK_DEF ?= $(CHECK_STAGES)/6_final.def
-CHECK_SPEF ?= $(CHECK_STAGES)/6_final.spef
-CHECK_NETLIST ?= $(CHECK_STAGES)/6_final.v
+CHECK_DEF ?= $(CHECK_STAGES)/7_eco.def
+CHECK_SPEF ?= $(CHECK_STAGES)/7_eco.spef
+CHECK_NETLIST ?= $(CHECK_STAGES)/7_eco.v
 CHECK_FLOORPLAN_DEF ?= $(BUILD)/flow/gwd_floorplan.def
 CHECK_PLACED_DEF ?= $(BUILD)/flow/gwd_placed.def
 CHECK_PENDING ?= signoff/pending

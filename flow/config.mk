@@ -73,3 +73,9 @@ export POST_GLOBAL_ROUTE_TCL = $(GWD_FLOW)/grt_post.tcl
 # Filler cells only: decap cells placed after routing can break spacing to wires
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 export PRE_FINAL_REPORT_TCL = $(GWD_FLOW)/final_pre.tcl
+
+# Post-route ECO
+# Hold repair on extracted wires aims past sign-off's 10 ps, so that the
+# ECO's own routing and the chip's flat timing leave some in hand.
+export GWD_ECO_HOLD_MARGIN = 15
+export GWD_ECO_SETUP_MARGIN = 0

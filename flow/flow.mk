@@ -24,7 +24,10 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-FLOORPLAN_INPUTS := $(GWD_NETLIST) $(GWD_SDC) flow/config.mk flow/outline.tcl flow/scan_cells.tcl \
+# build/synth/gwd.sdc only sources the func constraints, so their files are
+# inputs of their own: a change there must place the design again.
+FLOW_CONSTRAINTS := constraints/gwd_func.sdc constraints/gwd_common.sdc
+FLOORPLAN_INPUTS := $(GWD_NETLIST) $(GWD_SDC) $(FLOW_CONSTRAINTS) flow/config.mk flow/outline.tcl flow/scan_cells.tcl \
   flow/scan_insert.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_ties.tcl
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/resize_pre.tcl
 
@@ -69,10 +72,12 @@ FLOW_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach m,fakeram_256x64 fakeram7_256x32 fakeram7_256x34 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
 
+FLOW_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 picture: $(PLACED_DEF)
 	mkdir -p $(FLOW_PICTURES)
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(abspath $(PLACED_DEF)) \
-	  PICTURE_DIR=$(abspath $(FLOW_PICTURES)) openroad -exit -no_init flow/picture.tcl \
+	  PICTURE_DIR=$(abspath $(FLOW_PICTURES)) openroad -gui -exit -no_init -no_settings flow/picture.tcl \
 	  > $(FLOW_PICTURES)/picture.log 2>&1 || { tail -20 $(FLOW_PICTURES)/picture.log; exit 1; }
 	ls -l $(FLOW_PICTURES)/*.png
 

@@ -1,11 +1,11 @@
 First routing
 =============
 
-The placed design of milestone 1 was taken through the clock tree, global
-and detailed routing, fill and the GDS merge on 8 threads, at first on the
-67,119-cell netlist and then on the frozen RTL's 72,841 cells. A run from
-netlist to GDS takes about 4 minutes, detailed routing 20 to 50 seconds,
-at a peak of 2.7 GB.
+The placed design (runs/2026-12-23-first-placement.rst) was taken through
+the clock tree, global and detailed routing, fill and the GDS merge on 8
+threads, at first on the 67,119-cell netlist and then on the frozen RTL's
+72,841 cells. A run from netlist to GDS takes about 4 minutes, detailed
+routing 20 to 50 seconds, at a peak of 2.7 GB.
 
 Clock tree. A tree built from an explicit list of nets left the gated
 branches unbalanced (registers 152 to 528 ps), so the tree is built below a
