@@ -83,7 +83,7 @@ findings-fails:
 # make scan-sim, scan-sim-fails, xcheck-rtl, xcheck-netlist, xcheck-fails
 
 SIM_RESULTS := $(BUILD)/flow/results/asap7/gwd/base
-SCAN_NETLIST ?= $(SIM_RESULTS)/6_final.v
+SCAN_NETLIST ?= $(SIM_RESULTS)/7_eco.v
 XCHECK_NETLIST ?= $(BUILD)/synth/gwd.v
 SIM_CHECK_FLAGS := --timescale 1ns/1ps --threads 2 --build-threads 4 -nospecify
 SIM_CHECK_TIMEOUT ?= 900

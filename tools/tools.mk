@@ -41,7 +41,7 @@ equiv: $(SYNTH_NETLIST)
 # The netlist is written from the final database, so an ECO database can be checked the same way
 # (make equiv-final EQUIV_FINAL_ODB=..). The reference is written from EQUIV_FINAL_RTL, which must
 # be the RTL that the synthesis in EQUIV_FINAL_SYNTH read.
-EQUIV_FINAL_ODB ?= $(BUILD)/flow/results/asap7/gwd/base/6_final.odb
+EQUIV_FINAL_ODB ?= $(BUILD)/flow/results/asap7/gwd/base/7_eco.odb
 EQUIV_FINAL_SYNTH ?= $(SYNTH_DIR)
 EQUIV_FINAL_RTL ?= $(SYNTH_RTL)
 EQUIV_FINAL_DIR := $(BUILD)/equiv_final
