@@ -7,7 +7,9 @@
 # make early           sign-off's early check on the placed layout
 # make final           clock tree, routing, GDS and the post-route ECO
 # make checks          own layout and timing checks of the final layout
-# make signoff         from a clean checkout to GDS, sign-off in full and the own checks, outside CI
+# make handoff         hand-off views of the routed block: GDS, LEF, Liberty, netlists, SPEF and SDC
+# make signoff         from a clean checkout to GDS and the views, sign-off in full and the own
+#                      checks, outside CI
 
 SHELL := /bin/bash
 ROOT := $(CURDIR)
@@ -21,12 +23,13 @@ SIGNOFF_JOBS ?= 4
 -include tools/sim.mk
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/handoff.mk
 -include checks/checks.mk
 
 .PHONY: test test-model test-bench test-units model lock early signoff signoff-layout
 
 # project test command
-test: test-model test-bench test-units findings-fails check-floorplan-fails
+test: test-model test-bench test-units findings-fails check-floorplan-fails handoff-fails
 
 test-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
@@ -54,10 +57,11 @@ signoff-layout:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only placement,macros,grid,routing \
 	  --out $(BUILD)/signoff/layout
 
-# From a clean checkout: synthesis, the flow to GDS, sign-off in full and the own checks
+# From a clean checkout: synthesis, the flow to GDS, the hand-off views, sign-off in full and
+# the own checks
 # The own checks run even when sign-off fails, and the target fails if either does.
 signoff:
-	$(MAKE) synth equiv final equiv-final
+	$(MAKE) synth equiv final equiv-final handoff
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/full || status=$$?; \
 	  $(MAKE) checks scan-sim xcheck-netlist XCHECK_NETLIST=$(BUILD)/flow/results/asap7/gwd/base/7_eco.v \
 	  || status=1; exit $$status

@@ -55,8 +55,8 @@ $(FINAL_GDS): $(FLOW_WORK)/final.sum
 # relative to the DEF's folder.
 eco: $(ECO_GDS)
 
-$(ECO_GDS): $(FLOW_WORK)/eco.sum
-	rm -f $(ECO_ODB) $(ECO_DEF) $@
+$(ECO_GDS) $(ECO_ODB) $(ECO_DEF) &: $(FLOW_WORK)/eco.sum
+	rm -f $(ECO_ODB) $(ECO_DEF) $(ECO_GDS)
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	cd $(FLOW_RESULTS) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=gwd -rd in_def=7_eco.def \
 	  -rd in_files="$(FLOW_GDS)" -rd seal_file= -rd out_file=7_eco.gds \
