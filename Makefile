@@ -7,6 +7,7 @@
 # make early           sign-off's early check on the placed layout
 # make final           clock tree, routing, GDS and the post-route ECO
 # make checks          own layout and timing checks of the final layout
+# make reports         bus plan, pin list and worst paths of the routed layout
 # make handoff         hand-off views of the routed block: GDS, LEF, Liberty, netlists, SPEF and SDC
 # make signoff         from a clean checkout to GDS and the views, sign-off in full and the own
 #                      checks, outside CI
@@ -25,11 +26,12 @@ SIGNOFF_JOBS ?= 4
 -include flow/route.mk
 -include flow/handoff.mk
 -include checks/checks.mk
+-include flow/reports.mk
 
 .PHONY: test test-model test-bench test-units model lock early signoff signoff-layout
 
 # project test command
-test: test-model test-bench test-units findings-fails check-floorplan-fails handoff-fails
+test: test-model test-bench test-units findings-fails check-floorplan-fails handoff-fails reports-fails
 
 test-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test

@@ -104,46 +104,68 @@ south centre           62.1 um   the injector, the fetch queue and the tiler out
                                  register, over the tile pins
 =====================  ========  ====================================================
 
+The table gives the regions of the routed layout of commit cef0c27, the
+layout of the sign-off run, with the macro edges read from its DEF
+(``make report-pins`` writes them beside the pin list). The core runs from
+2.70 to 271.62 um in x and from 2.70 to 203.04 um in y.
+
 ==============  ====================  ==================  ============================================
 region          x                     y                   contents
 ==============  ====================  ==================  ============================================
-west strip      2.70 to 17.82         2.70 to 199.53      pin registers of cores 0 to 3, west trunk
-west field      17.82 to 93.42        59.12 to 143.12     banks 0 (outer) and 1 (inner) in the north
+west strip      2.70 to 17.87         44.74 to 203.04     pin registers of cores 0 to 3, west trunk
+west field      17.87 to 106.33       59.86 to 145.82     banks 0 (outer) and 1 (inner) in the north
                                                           row, 2 and 3 in the south row
-spine           93.42 to 176.20       44.70 to 157.53     stations, return FIFOs, arbiters, ready bits
-east field      176.20 to 251.80      59.12 to 143.12     banks 5 (inner) and 4 (outer) in the north
+spine           106.33 to 167.96      44.74 to 169.44     stations, return FIFOs, arbiters, ready bits
+east field      167.96 to 256.38      59.86 to 145.82     banks 5 (inner) and 4 (outer) in the north
                                                           row, 7 and 6 in the south row
-east strip      251.80 to 266.92      2.70 to 199.53      pin registers of cores 4 to 7, east trunk
-north band      17.82 to 251.80       157.53 to 199.53    tag pairs from x = 80.27, staging pair from
-                                                          x = 205.55, front-end logic between them
-south band      8.51 to 261.12        2.70 to 44.70       from the west: queue pairs 0-1 and 2-3,
+east strip      256.38 to 271.62      44.74 to 203.04     pin registers of cores 4 to 7, east trunk
+north band      82.67 to 231.03       161.04 to 203.04    tag pairs from x = 82.67 to 191.57 (top
+                                                          42 um from y = 169.44), staging pair from
+                                                          x = 207.91, front-end logic around them
+south band      5.16 to 269.04        2.74 to 44.74       from the west: queue pairs 0-1 and 2-3,
                                                           attribute pairs of banks 0-1 and 2-3, south
                                                           centre, attribute pairs of banks 4-5 and
                                                           6-7, queue pairs 4-5 and 6-7
-south centre    103.76 to 165.86      2.70 to 44.70       injector, fetch queue, tiler output register
+south centre    106.33 to 167.97      2.70 to 44.74       injector, fetch queue, tiler output register
 ==============  ====================  ==================  ============================================
+
+The channels come out slightly narrower than their settings, because every
+macro is snapped to the site grid and moved towards its channel by less
+than one track period.
+
+=================================  ============  =======================
+gap                                setting (um)  built (um)
+=================================  ============  =======================
+bank pin channel                   10.8          10.68
+small pin channel (tag pairs)      6.48          6.36
+index gap, lanes 1 and 2           16.2          16.38
+index gap, lane 3 and staging      16.2          16.33
+between the bank rows              2.0           1.97
+field gap south of the fields      15.12         15.12
+field gap north of the fields      15.12         15.22 (staging),
+                                                 23.62 (tag pairs)
+=================================  ============  =======================
 
 The two bank rows stand 2 um apart. The gaps above and below the fields hold
 the write and read registers of each bank at the mouth of its pin channel,
 the north row's at its north end and the south row's at its south end. In
-each bank pair the low position macro is the west one.
+each bank pair the low position macro is the west one. In the routed layout
+the placer has not kept the write registers there (see `Bus plan`_).
 
 The spine width is what the cells in it need. We estimate its contents at
 about 5,900 um2: the return FIFOs (6,912 flops and their read multiplexers,
 about 3,100 um2), the ready sub-arrays with their set, clear and read ports
 (about 1,850 um2), the bank arbiters and write multiplexers (about 600 um2)
-and the stations (about 320 um2). With 10.8 um bank channels the spine would
-be 57 um wide and about 92% full. Each micrometre taken from the four bank
-channels of a row widens it by 4 um, and at 4.32 um it is 82.8 um wide and
-about 63% full.
+and the stations (about 320 um2). Each micrometre taken from the four bank
+channels of a row widens the spine by 4 um.
 
-The region table above was drawn for 4.32 um bank channels. The layout
-scripts use 10.8 um, because each fakeram input needs about five hold
-buffers beside its pins, and the first placement (Phuket-GWD runs, first
-placement) put the spine at x = 106.4 to 165.4 um, 59 um wide. That placement
-reached 63.5% overall with no hot spot in the spine on the congestion
-estimate, so we keep 10.8 um and read the spine's coordinates from the
-scripts rather than from the table.
+In the built layout the spine lies between the inner bank macros and is
+61.6 um wide. That follows from the 10.8 um bank channels, which leave room
+for the hold buffers of the macro inputs (about five beside each fakeram
+input). The first placement (Phuket-GWD runs, first placement) reached
+63.5% overall with no hot spot in the spine on the congestion estimate, so
+we keep 10.8 um. The areas below are the planning estimates for the
+first-estimate outline.
 
 =========================  ============  ==========================  =======
 region                     area (um2)    cells (um2, estimate)       density
@@ -165,33 +187,37 @@ Pins
 
 The cores and the tiler adopt this pin order. Pins alternate between two
 layers along each edge, M4 and M6 on the side edges and M5 and M7 on the
-north and south edges, each on its own tracks.
+north and south edges, each on its own tracks. The coordinates are those of
+the routed layout of commit cef0c27 on the frozen outline of
+274.320 x 205.740 um. The full list, with every port's edge, layer, centre
+and width in the order along its edge, is generated from the routed layout
+by ``make report-pins`` as ``doc/pins.csv``.
 
 ==================  ==============================================  =============================================
 edge                place                                           order
 ==================  ==============================================  =============================================
-west                four equal segments between y = 46.7 and        ``disp<c>_valid``, ``disp<c>_data[0]`` to
-                    198.23, core 0 northmost, pins spread           ``[95]``, ``disp<c>_credit``,
-                    evenly over the segment                         ``ret<c>_valid``, ``ret<c>_data[0]`` to
+west                four equal segments of 38.76 um between         ``disp<c>_valid``, ``disp<c>_data[0]`` to
+                    y = 201.74 and 46.70, core 0 northmost, pins    ``[95]``, ``disp<c>_credit``,
+                    0.184 um apart                                  ``ret<c>_valid``, ``ret<c>_data[0]`` to
                                                                     ``[109]``, ``ret<c>_credit``, north to south
 east                the same segments for cores 4 to 7              the same order
-north, centre       0.192 um apart around x = 134.81                ``gpu_rst_n`` and ``gpu_clk`` just west of
-                                                                    the centre line, the first half of
-                                                                    ``idx_valid``, ``idx_ready``, ``idx_cfg``,
-                                                                    ``idx_last``, ``idx_keep[0]`` to ``[3]``,
-                                                                    ``idx_data[0]`` to ``[127]`` west of them
-                                                                    and the second half east, west to east
-north, west third   8 um span centred on the middle of the third    ``scan_en``, ``scan_in[0]`` to ``[7]``,
-                                                                    ``scan_out[0]`` to ``[7]``
-north, east third   8 um span centred on the middle of the third    ``scan_in[8]`` to ``[15]``, ``scan_out[8]``
+north, centre       0.192 um apart from x = 123.80 to 150.10,       ``idx_valid``, ``idx_ready``, ``idx_cfg``,
+                    with ``gpu_rst_n`` at 136.86 and ``gpu_clk``    ``idx_last``, ``idx_keep[0]`` to ``[3]``,
+                    at 137.04, just west of the centre line         ``idx_data[0]`` to ``[59]``, ``gpu_rst_n``,
+                    (137.16)                                        ``gpu_clk``, ``idx_data[60]`` to ``[127]``,
+                                                                    west to east
+north, west third   x = 41.96 to 49.50, 8 um centred on the         ``scan_en``, ``scan_in[0]`` to ``[7]``,
+                    middle of the third                             ``scan_out[0]`` to ``[7]``
+north, east third   x = 224.84 to 232.34, the same rule             ``scan_in[8]`` to ``[15]``, ``scan_out[8]``
                                                                     to ``[15]``
-south, centre       0.096 um apart, 49.3 um centred on x = 134.81   ``tile_valid``, ``tile_ready``,
-                                                                    ``tile_data[0]`` to ``[511]``, west to east
+south, centre       0.096 um apart from x = 112.52 to 161.81,       ``tile_valid``, ``tile_ready``,
+                    centred on x = 137.16                           ``tile_data[0]`` to ``[511]``, west to east
 ==================  ==============================================  =============================================
 
-The side segments are 37.9 um tall and centred at y = 179.29, 141.41, 103.52
-and 65.64. The south band is left free of link pins, because its macros
-leave no room for their registers.
+The side segments run from 4 um below the north die edge down to 2 um above
+the south band, and are centred at y = 182.36, 143.60, 104.84 and 66.08. The
+south band is left free of link pins, because its macros leave no room for
+their registers.
 
 Bus plan
 --------
@@ -205,120 +231,72 @@ are the ones that the latency tables in the specification count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 9 22 18 20 6 11
+   :widths: 18 12 38 32
 
    * - bus
      - wires
      - from and to
      - stations
-     - layers over the macro fields
-     - run
-     - slack
    * - index input
      - 136
      - idx pins to the input unit
      - pin registers only
-     - none (short, M4 and M5)
-     - 20 um
-     - not yet measured
    * - dispatch trunks
      - 2 x 100
      - beat register at the staging pair to the pin registers of one side
      - trunk station at the north end of each edge strip
-     - M6 across the north band, M5 and M7 down the strip
-     - 60 um
-     - not yet measured
    * - credit and answer pulses
      - 2 x 8
      - pin registers to the dispatcher
      - one station per side, beside the trunk station
-     - M6, M5
-     - 60 um
-     - not yet measured
    * - return links
      - 8 x 109
      - pin register to the port FIFO
      - station at the spine edge
-     - M6 over the field
-     - 76 um
-     - not yet measured
    * - return credits
      - 8
      - spine arbiter to the credit pin register
      - none
-     - M6 over the field
-     - 76 um
-     - not yet measured
    * - bank write buses
      - 8 x 106
      - spine arbiter to the write register at the bank's channel mouth
      - the write register
-     - M6 over the field
-     - 76 um
-     - not yet measured
    * - attribute writes
      - 8 x 41
      - spine arbiter to the attribute pair in the south band
      - the write register at the channel mouth
-     - M5 and M7 down the spine
-     - 60 um
-     - not yet measured
    * - read requests
      - 8 x 9
      - injector to the read register at the bank's channel mouth
      - the read register
-     - M5 and M7 up the spine, M6 over the field
-     - 60 um
-     - not yet measured
    * - bank read data, outer banks
      - 4 x 128
      - outer bank channel mouth to the output register
      - none
-     - M5 and M7 down the field, M6 along the south band
-     - 60 um
-     - not yet measured
    * - bank read data, inner banks
      - 4 x 128
      - inner bank channel mouth to the output register
      - none
-     - M6 into the spine, M5 and M7 down it
-     - 60 um
-     - not yet measured
    * - attribute and queue reads
      - 8 x 32, 8 x 34
      - south band pairs to the injector
      - none
-     - M6 over the south band
-     - 60 um
-     - not yet measured
    * - primitive-queue writes
      - 8 x 43
      - assembler to the queue pairs
      - one station in the spine, with a matching register on the west half
-     - M5 and M7 down the spine and the fields
-     - 60 um
-     - not yet measured
    * - ready checks
      - 3 x 11, 24
      - injector to the ready sub-arrays
      - none
-     - inside the spine
-     - 40 um
-     - not yet measured
    * - tiler output
      - 513
      - output register to the tile pins
      - none
-     - none (short, M5 and M7)
-     - 10 um
-     - not yet measured
    * - ``tile_ready``
      - 1 to 514
      - pin to the output enables and the fetch-queue pop
      - none
-     - buffer tree in the south centre
-     - 40 um
-     - not yet measured
 
 The outer banks take their read data down their own field so that the spine
 keeps its vertical tracks for the inner banks, the attribute writes and the
@@ -326,6 +304,56 @@ read requests. Across the west edge of the south centre the outer banks,
 attribute and queue reads and the read requests come to about 610 wires,
 against about 1,180 tracks on M4 and M6 in the south band and the gap above
 it.
+
+Measured on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below is generated from the routed layout by ``make report-buses``.
+Each bus is split into hops between its stations, and the wires of a hop are
+found by query rather than by list: the worst path to every endpoint of the
+hop, from its start group to its end group, both given as port and instance
+name patterns in ``flow/buses.tsv``. The stations column gives the registers
+(or macros and pins) that end each hop, with the boxes that hold them, and
+the layers column the routed length of the hop's nets by layer. The run is
+the longest distance from a driver pin to a load pin with no cell between
+them, and rep. counts the buffers and inverters on the hop's paths. The
+plan's layers and run stand under each measured figure. This table is of
+the layout after the post-route ECO (``7_eco.def``) as ``make signoff``
+built it on commit b254fe8, timed with the SPEF of ``make handoff``.
+
+.. include:: busplan.rst
+
+Every bus keeps its stations in the netlist, so the latencies of the
+specification hold, but the placer has not kept them where the plan put
+them. The write registers of all eight banks are spread over the west
+field and its gaps (x = 46 to 110 um, y = 50 to 169 um) instead of standing
+at the mouths of their pin channels, so the east banks get their write data
+over unrepeated runs of up to 233 um (bank 6) and the attribute writes over
+up to 169 um. The return stations and FIFO words are spread from x = 5 to
+271 um rather than held at the spine edge and in the spine. The read
+registers of all banks sit together in the spine (x = 145 to 164 um), and
+the primitive-queue write station lies east of the south centre
+(x = 186 to 239 um, y = 31 to 57 um). The west trunk station sits at
+x = 58 to 81 um in the north band, not at the north end of the west strip,
+and the credit register of core 4 sits in the spine (x = 124 um), so its
+port buffer drives 145 um to the east pin.
+
+Most hops that cross a bank field therefore have runs of 100 to 125 um
+where the plan allowed 76 um, the bank read data of an outer bank runs up
+to 181 um to its first gate in the south centre, and the primitive-queue
+writes up to 202 um. The router also put a quarter to two thirds of the
+dispatch, credit and return wiring on M4 where the plan named M5 to M7, and
+half of the primitive-queue writes on M6. None of this costs setup slack
+yet: the worst hop is ``tile_ready`` at 21.2 ps, whose fan-out tree runs
+86 um against the planned 40 um, and every other hop keeps 33 ps or more.
+It costs hold margin and slew. Before the post-route ECO two hops had under
+10 ps of hold at FF: the return link from ``ret4_data`` to its pin
+registers (5.2 ps, then the block's worst hold) and the bank write
+registers to the position macros (9.6 ps). The ECO's hold buffers bring
+every hop to 17 ps or more, and they are counted in the repeaters above.
+Stations held by region, and repeaters in the pin channels, are
+what we would try first if a later change takes setup slack from these
+buses.
 
 Power grid
 ----------

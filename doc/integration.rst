@@ -11,10 +11,10 @@ path shared between the GWD and its neighbour, and each crossing takes one
 cycle.
 
 What is seen at the ports is specified in Phuket-GWD interface. This page
-gives what the cores, the tiler and the chip must do to match it. All
-coordinates are for the first-estimate outline, which is fixed at RTL
-freeze. The design is not yet routed, so no figure here has been measured
-on a layout.
+gives what the cores, the tiler and the chip must do to match it. The pin
+coordinates are those of the routed layout on the frozen outline of
+274.320 x 205.740 um. The bump positions under `Power`_ are still those of
+the first-estimate outline of 269.62 x 202.23 um.
 
 Core links
 ----------
@@ -171,8 +171,11 @@ Pins
 The cores and the tiler adopt this pin order and place their own link pins
 in the same order along the facing edge, so that every link runs straight
 across. Pins alternate between two layers along each edge, each on its own
-tracks. The table gives die coordinates in um for the first-estimate die of
-269.62 x 202.23 um, with the origin at the south-west corner.
+tracks. The table gives die coordinates in um of the routed layout that
+``make signoff`` built on commit b254fe8, on the frozen die of
+274.320 x 205.740 um, with the origin at the south-west corner. The
+post-route ECO moves no pin. Every port's layer, centre and width, in order along
+its edge, is in the generated pin list ``doc/pins.csv`` (``make report-pins``).
 
 .. list-table::
    :header-rows: 1
@@ -183,21 +186,21 @@ tracks. The table gives die coordinates in um for the first-estimate die of
      - pins, in order
      - layers
    * - west
-     - core 0, y = 198.23 to 160.35
+     - core 0, y = 201.74 to 162.98
      - ``disp0_valid``, ``disp0_data[0]`` to ``[95]``, ``disp0_credit``,
        ``ret0_valid``, ``ret0_data[0]`` to ``[109]``, ``ret0_credit``,
-       north to south
+       north to south, 0.184 um apart
      - M4 and M6
    * - west
-     - core 1, y = 160.35 to 122.47
+     - core 1, y = 162.98 to 124.22
      - the same order for core 1
      - M4 and M6
    * - west
-     - core 2, y = 122.47 to 84.58
+     - core 2, y = 124.22 to 85.46
      - the same order for core 2
      - M4 and M6
    * - west
-     - core 3, y = 84.58 to 46.70
+     - core 3, y = 85.46 to 46.70
      - the same order for core 3
      - M4 and M6
    * - east
@@ -205,35 +208,34 @@ tracks. The table gives die coordinates in um for the first-estimate die of
      - the same order, core 4 northmost
      - M4 and M6
    * - north, west third
-     - x = 40.94 to 48.94
+     - x = 41.96 to 49.50
      - ``scan_en``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``,
        west to east
      - M5 and M7
    * - north, centre
-     - x = 121.37 to 147.87, 0.192 um apart
+     - x = 123.80 to 150.10, 0.192 um apart
      - ``idx_valid``, ``idx_ready``, ``idx_cfg``, ``idx_last``,
        ``idx_keep[0]`` to ``[3]``, ``idx_data[0]`` to ``[59]``,
-       ``gpu_rst_n``, ``gpu_clk``, ``idx_data[60]`` to ``[127]``, west to
-       east
+       ``gpu_rst_n`` (x = 136.86), ``gpu_clk`` (x = 137.04),
+       ``idx_data[60]`` to ``[127]``, west to east
      - M5 and M7
    * - north, east third
-     - x = 220.68 to 228.68
+     - x = 224.84 to 232.34
      - ``scan_in[8]`` to ``[15]``, ``scan_out[8]`` to ``[15]``, west to east
      - M5 and M7
    * - south, centre
-     - x = 110.14 to 159.48, 0.096 um apart
+     - x = 112.52 to 161.81, 0.096 um apart
      - ``tile_valid``, ``tile_ready``, ``tile_data[0]`` to ``[511]``, west to
        east
      - M5 and M7
 
-The rules behind the table hold for the final outline as well. Each side
-edge carries its links from 4 um below the north die edge down to 46.7 um
-above the south die edge, in four equal segments of 210 pins, core 0 and
-core 4 in the northmost. That keeps the link pins off the south band, whose
-macros leave no room for link registers. The index, clock and reset pins sit
-around the centre of the north edge, each scan group is spread over 8 um in
-the middle of an outer third, and the tiler pins are centred on the south
-edge. The pin script computes the positions again from the real outline.
+Each side edge carries its links from 4 um below the north die edge down to
+46.7 um above the south die edge, in four equal segments of 210 pins, core 0
+and core 4 in the northmost. That keeps the link pins off the south band,
+whose macros leave no room for link registers. The index, clock and reset
+pins sit around the centre of the north edge (x = 137.16), each scan group
+is spread over 8 um in the middle of an outer third, and the tiler pins are
+centred on the south edge.
 
 Power
 -----
