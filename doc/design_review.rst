@@ -164,15 +164,17 @@ to S5 come from a second review of the fixed plan.
      - The first restart beat goes out only after the 128-cycle sweep, and
        every answer before it is dropped.
      - Murphi window model (variant without the rule fails), run
-       test=findings, which fails with the fix undone
+       test=findings, which fails with either part of the fix undone
        (make findings-fails)
    * - M2
      - With WINDOW_BATCHES of REUSE_BATCHES + 2, the forget rule of S5 is
        not enough and the tiler gets an old vertex.
      - minor
      - WINDOW_BATCHES must be at least REUSE_BATCHES + 3, which the range
-       of 16 to 64 keeps. Open: the package does not check it.
-     - Murphi window model (window too small fails)
+       of 16 to 64 keeps. Every bench run checks the package at its start.
+     - Murphi window model (window too small fails), the bench's package
+       check, which fails on a window of REUSE_BATCHES + 2
+       (make findings-fails)
    * - M3
      - Across a cut inside a group, a lane that repeats an earlier lane's
        index takes a slot one batch beyond the free distance.
@@ -180,7 +182,8 @@ to S5 come from a second review of the fixed plan.
      - Each lane checks liveness against its own batch's serial, and a
        repeat takes the earlier slot only if it is live for that batch.
      - Murphi reuse model (variant without the rule fails), run
-       test=findings, which fails with the fix undone
+       test=findings, which fails with the fix undone on the dispatch
+       count and on a queue entry beyond the free distance
        (make findings-fails)
    * - M4
      - The bypass of the last two allocations can hit an entry that a
@@ -189,8 +192,9 @@ to S5 come from a second review of the fixed plan.
      - minor
      - The bypass is merged into the read data by set and way before the
        compare.
-     - Murphi reuse model, run test=findings, which fails with the fix
-       undone in its bubble case (make findings-fails)
+     - Murphi reuse model, run test=findings, which fails with the plan's
+       plain bypass with and without the bubble, and with a merge only of
+       matching entries after the bubble (make findings-fails)
    * - M5
      - On meshes with rows of 128 quads or more, the second allocation of a
        cycle always replaces way 1 and overwrites live entries, and
@@ -209,7 +213,8 @@ to S5 come from a second review of the fixed plan.
      - The vertex cut falls right after the new vertex that fills the batch.
      - reference model; found by checking the specification against the
        models' cut rule; run test=findings, which fails with
-       the fix undone (make findings-fails)
+       the fix undone, also on a queue entry beyond the free distance
+       (make findings-fails)
    * - B1
      - A return write won its bank over an injection read. On the grid mesh
        every primitive needs about one read, so each lost read cost a cycle

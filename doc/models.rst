@@ -149,9 +149,11 @@ Findings
 --------
 
 Each case below but the last is a failing run of a model without the rule,
-and each must be repeated by a bench test.
+and each must be repeated by a bench test. The design review table keeps
+them, with the way rule of the reference model (M5), as rows M1 to M6, and
+their ids are given here in brackets.
 
-**Restart answer from before a second reset.** The GWD leaves reset and
+**Restart answer from before a second reset (M1).** The GWD leaves reset and
 sends its restart beat. It is reset again before the answer arrives, leaves
 reset and sends another restart beat. The answer to the first beat then
 arrives and is taken as the answer, the link comes up, and the GWD counts the
@@ -169,7 +171,7 @@ running, release it, and reset it again for the minimum length between its
 first restart beat and the answer. No core may get more beats than its
 buffers, and the traffic after the second restart must complete.
 
-**Previous primitive's slots across a window wrap.** With a window of
+**Previous primitive's slots across a window wrap (M2).** With a window of
 ``REUSE_BATCHES`` + 2 the previous primitive can point into the batch that its
 own batch's retirement frees, and that batch opens again as the very next
 batch. A strip in which every lookup ends a primitive makes this happen with
@@ -177,13 +179,14 @@ no batch of no primitive in between, so the forget rule does not apply and the
 injector gives the tiler the old vertex. At ``WINDOW_BATCHES`` of
 ``REUSE_BATCHES`` + 3 or more, at least one batch with no primitive lies
 between, and the rule is enough. With 16 to 64 batches and
-``REUSE_BATCHES`` = 8 this holds. The package must check it. Bench test for the
+``REUSE_BATCHES`` = 8 this holds, and every bench run checks it before it
+starts. Bench test for the
 rule itself: a primitive, then single-index draws until the batch of one of
 its slots has opened again, then a primitive that uses the new vertex of that
 slot in the same pointer position. The model finds this case as soon as the
 rule is taken out.
 
-**Repeated lane past a cut.** A strip group (B, B, B) at primitive limit 3,
+**Repeated lane past a cut (M3).** A strip group (B, B, B) at primitive limit 3,
 looked up when the open batch is one serial after B's entry: lane 0 hits B at
 distance 1, lane 1 ends the batch on its third primitive, and lane 2 falls in
 the next batch. Taking lane 0's slot there reaches distance 2, which is
@@ -203,7 +206,7 @@ repeated read. Bench test: a group of three new vertices, followed by a group
 that repeats an index that the group before the long one allocated in
 another tag set.
 
-**Bypass by any match.** Comparing the lane's index against the bypass
+**Bypass by any match (M4).** Comparing the lane's index against the bypass
 entries regardless of their set and way, as the plan words it, lets a group
 hit an entry that a newer allocation has already replaced in the table. A
 group that arrives one cycle later, after a bubble, misses the same entry.
@@ -224,7 +227,7 @@ as the drain starts, each at most one serial a lane plus ``REUSE_BATCHES`` at
 a draw end. For the block that is 4 groups of at most 4 + 8 serials, 48, well
 within the margin of 256.
 
-**Vertex cut before a new vertex.** The specification places the vertex cut
+**Vertex cut before a new vertex (M6).** The specification places the vertex cut
 before a new vertex that would exceed ``vertex_limit``. In a fan that lets
 three cuts fall between the centre's lookup in lane 0 and lane 3: a centre
 that hits 7 batches back in a full open batch, followed by three new
@@ -234,6 +237,69 @@ batch reaches its limit, a hit in lane 0 leaves no cut behind it, and the
 bound of the specification holds. This case comes from checking the
 specification against the cut rule of the models. Neither Murphi model has
 fans.
+
+Bench coverage
+~~~~~~~~~~~~~~
+
+The findings run of the bench (``+test=findings``) repeats M1 and M3 to M6,
+and every run checks M2 at its start. ``make findings-fails`` runs the
+findings run in the simulator on the RTL and on a copy for each finding
+with its fix undone. Every copy must fail with the
+bench error that its patch names, so a copy that fails for another reason
+does not count. The same runs bind the macro watchers (Phuket-GWD
+specification, Verification), which check the primitive-queue entries at
+the macro pins, among them that no pointer lies more than the free
+distance of 9 batches behind its entry's batch. Sign-off's bench runs
+without the watchers.
+
+=====  =====================================  ==========================================
+row    undone form (patch)                    bench error that catches it
+=====  =====================================  ==========================================
+M1     answers before the first restart       ``ret_credit pulse before the restart
+       beat taken (m1)                        answer``
+M1     first restart beat at once after       ``ret_credit pulse before the restart
+       reset (m1b)                            answer`` (the late answer is taken)
+M2     ``REUSE_BATCHES`` 62 at 64 batches     ``package: WINDOW_BATCHES 64 is below
+       (m2)                                   REUSE_BATCHES + 3``
+M3     repeat takes the earlier lane's slot   repeated index dispatched once, and a
+       without the live check (m3)            pointer 10 batches back at the queue
+M4     way data replaced only where the       a hit on the replaced entry after the
+       bypass matches (m4)                    bubble
+M4     plain bypass, as the plan words it     a hit on the replaced entry with and
+       (m4b)                                  without the bubble
+M5     first allocation of a step into way    1,636 vertices for two long rows, not
+       0, the second into way 1 (m5)          1,028
+M6     vertex cut before the new vertex       centre dispatched once, and a pointer
+       (m6)                                   10 batches back at the queue
+=====  =====================================  ==========================================
+
+For M1 the cores of the findings run answer every restart beat in turn, as
+a core may when a second beat reaches it before it has answered the first. With
+the first beat sent at once after reset, the answer to the beat from before
+the second reset then arrives after the new beat and is taken, which is the
+finding's failure. The bench stops on the first sign of it, the return
+credits granted to a core whose link has not restarted, before the doubled
+dispatch credits would show.
+
+Three parts stay unreached, each for a reason:
+
+- M2 is checked as a rule of the package, and no run simulates a window of
+  ``REUSE_BATCHES`` + 2, because the check stops such a run at its start.
+  The forget rule itself is exercised by the review run (S5).
+- For M3 the tiler still gets the right positions with the fix undone, so
+  that part of the bench test can't fail. A primitive that points one batch
+  too far back is among the four oldest unreleased primitives when that
+  batch is freed, and the injector reads each of their vertices as soon as
+  the ready bit is seen, long before the ring comes round to the batch
+  again.
+  The bench therefore catches the undone fix at the dispatch count and at
+  the queue pins.
+- The doubled dispatch credits of M1 are not reached, as said above.
+
+``make findings-fails`` also plants the two mutants that survived sign-off's
+bench (read-go and cand-en), which only the macro watchers can see, and
+each must fail with its macro error (Phuket-GWD specification, Return and
+banks and Assembly).
 
 Reference model
 ---------------

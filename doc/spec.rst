@@ -178,6 +178,16 @@ late, so that ``end_of_batch`` is known when it is written. A strip group can
 complete four primitives, whose consecutive numbers fall in four different
 primitive-queue macros, so the writes of one cycle never collide.
 
+Each entry is written exactly once, in the cycle in which the next primitive
+of its batch or the close of the batch is known. The last primitive of a
+step is held in a register until then, in whichever lane it ends, and its
+macro is not written earlier with a provisional ``end_of_batch``. The
+injector reads each entry once, after its batch has been handed over, so a
+queue row sees one write, then one read, before the next use of its ring
+batch writes it again. After a reset the rows count as empty. Every pointer
+of an entry names a slot at most 9 ring batches behind the entry's own batch
+(the free distance, see `Reuse distance and free bound`_).
+
 Batches
 -------
 
@@ -244,6 +254,26 @@ cycle, and with reads first 0.94. The ready bits of bank b sit in a
 sub-array of 256 flops beside its arbiter, with one set port, the clear port
 for a reopening batch, the read ports of the head check and the batch
 check.
+
+The three macros of a bank share one address, so in each cycle the bank
+makes exactly one of the accesses below, and every other macro of the bank
+is disabled (chip enable 0).
+
+===============  ===============================================  ==========
+access           macros enabled                                   row
+===============  ===============================================  ==========
+none             none                                             none
+read             low position, high position and attribute, read  read row
+write of beat 0  low position and attribute, written              beat's row
+write of beat 1  high position, written                           beat's row
+===============  ===============================================  ==========
+
+A macro is enabled for a read only in a cycle in which the bank performs
+the read of its read register. In the cycle in which a held read waits for
+the write (``rd_stall``), only the macros of that write are enabled, and the
+read follows in the next cycle. A spare read there would change nothing at
+the ports, but it would cost macro energy and put a read and a write of one
+bank into the same cycle.
 
 Primitive queue and injection
 -----------------------------
@@ -642,6 +672,20 @@ unit bench with a narrow serial runs across a wrap. The
 Murphi window model checks the link restart, the credits and the batch free
 rule, and the Murphi reuse model checks the L0 to L3 pipeline with its
 bypass and stalls.
+
+Every bench run first checks that ``WINDOW_BATCHES`` is at least
+``REUSE_BATCHES`` + 3 (model finding M2) and that the bench's own copies of
+the sizes are the design's. The bench also holds the bank and
+primitive-queue macros to the rules of `Return and banks`_ and `Assembly`_
+(one kind of bank access a cycle, each queue entry written once and read
+once, no pointer beyond the free distance). It sees those pins through
+watchers bound into the macro models (tb/gwd_macro_watch.sv). Sign-off's
+main bench may not reach inside the design, so the watchers run in a second
+bench of the same top (the workload and findings tests), which sign-off
+counts for its bench and mutant checks but not at a release, and in the
+simulator runs of ``make findings-fails``. Neither rule can be seen at the
+ports: a spare read returns data that nothing takes, and an entry written
+early is rewritten before it is read.
 
 Unit connections
 ----------------

@@ -20,6 +20,7 @@ macro gates and grid  GDS, power and IR   +34.9      0         +6.7      3      
 macro grids and pads  GDS, power and IR   +21.0      0         +5.2      4         0        56,439 (c)  2026-12-24-macro-grids-and-pads.rst
 first passing run     full sign-off       +32.2 (d)  0         +3.3 (d)  6         0        56,439 (c)  2026-12-24-macro-grids-and-pads.rst
 final grid sign-off   full sign-off       +26.5 (d)  0         +4.6 (d)  4         0        56,439 (c)  2026-12-24-macro-grids-and-pads.rst
+mutant survivors      RTL bench, mutants  n/a        n/a       n/a       n/a       n/a      n/a         2026-12-24-survivors-and-findings.rst
 ====================  ==================  =========  ========  ========  ========  =======  ==========  ===================================
 
 (c) Die area. (d) Sign-off's own figures, worst over modes and corners.

@@ -40,6 +40,9 @@ package gwd_core_model_pkg;
     longint offline_until = -1;
     longint extra_answer_at = -1;
     int early_answer_delay = -1;
+    // A restart beat that arrives while the answer to an earlier one is still due waits its
+    // turn, instead of replacing that answer, and the core answers every beat it took.
+    bit answer_in_order = 1'b0;
 
     // link restart
     int link = LINK_DOWN;
@@ -48,6 +51,8 @@ package gwd_core_model_pkg;
     longint answer_cycle = -1;
     longint last_restart = -1;
     int restart_epoch = -1;
+    int answer_epoch = -1;
+    int waiting_restarts [$];
     bit restart_missing_reported = 1'b0;
 
     // dispatch credits, as the core sees them since its answer
@@ -109,6 +114,7 @@ package gwd_core_model_pkg;
     // the GWD's last beats before its own reset acts.
     function void go_offline(longint release_cycle);
       drop_work();
+      waiting_restarts.delete();
       offline_until = release_cycle;
       credit_pulses_due = 0;
       stale_pulse_due = 1'b0;
@@ -349,14 +355,19 @@ package gwd_core_model_pkg;
       if (data !== (96'd1 << 77))
         fail($sformatf("%s: restart beat with other fields set: %h", name(), data));
 
-      // the first beat after a reset leaves three cycles after the sweep ends
-      if (restart_epoch != reset_count && !reset_low && cycle > reset_rise) begin
-        if (ready_rise <= reset_rise)
+      // The first beat after a reset leaves three cycles after the sweep ends. A miss is
+      // reported for the first core only, since every core sees the same beat.
+      if (restart_epoch != reset_count && !reset_low && cycle > reset_rise &&
+          restart_timing_reported != reset_count) begin
+        if (ready_rise <= reset_rise) begin
           fail($sformatf("%s: restart beat %0d cycles after the reset pin rose, before idx_ready rose",
                          name(), cycle - reset_rise));
-        else if (cycle != ready_rise + 3)
+          restart_timing_reported = reset_count;
+        end else if (cycle != ready_rise + 3) begin
           fail($sformatf("%s: first restart beat %0d cycles after idx_ready rose, expected 3", name(),
                          cycle - ready_rise));
+          restart_timing_reported = reset_count;
+        end
       end
 
       if (restart_epoch == reset_count && last_restart >= 0) begin
@@ -375,8 +386,17 @@ package gwd_core_model_pkg;
       if (offline())
         return;
 
+      if (answer_in_order && (link == LINK_ANSWER || credit_pulses_due > 0)) begin
+        waiting_restarts.push_back(reset_count);
+        return;
+      end
+      take_restart(reset_count);
+    endfunction
+
+    function void take_restart(int epoch);
       drop_work();
       link = LINK_ANSWER;
+      answer_epoch = epoch;
       answer_due = cycle + random_range(answer_min, answer_max);
       credit_pulses_due = 0;
       return_credits = 0;
@@ -426,8 +446,8 @@ package gwd_core_model_pkg;
         // An answer to a restart beat from before the last reset leaves the
         // core up on its own side only. The GWD must drop it, together with
         // the credit pulses that follow it.
-        link_epoch = restart_epoch;
-        if (restart_epoch != reset_count && !reset_low)
+        link_epoch = answer_epoch;
+        if (answer_epoch != reset_count && !reset_low)
           late_answers++;
         answer_cycle = cycle;
         granted = 0;
@@ -456,6 +476,10 @@ package gwd_core_model_pkg;
         if (chance(return_percent))
           send_return_beat();
       end
+
+      // a restart beat that waited for the last answer and its credits
+      if (link == LINK_UP && credit_pulses_due == 0 && !stale_pulse_due && waiting_restarts.size() > 0)
+        take_restart(waiting_restarts.pop_front());
 
       // dispatch credits
       if (stale_pulse_due) begin

@@ -184,6 +184,8 @@ module gwd_tb #(
     for (int c = 0; c < CORES; c++)
       cores[c].step(judging ? disp_valid[c] : 1'b0, disp_data[c], judging ? ret_credit[c] : 1'b0);
 
+    check_macros();
+
     tiler.step(judging ? tile_valid : 1'b0, tile_data);
     if (tiler.captured) begin
       board.receive(tiler.captured_data, tiler.captured_offer);
@@ -200,6 +202,89 @@ module gwd_tb #(
     end
     tile_ready = tiler.ready;
     scan_in = 16'(random_word());
+  endfunction
+
+  // Macro accesses of the edge just passed, against the rules of the
+  // specification: one kind of bank access a cycle, and each primitive entry
+  // written once, read once, and pointing no further back than the free
+  // distance. Queue rows start empty at each reset. The checks need the
+  // watchers of tb/gwd_macro_watch.sv, which sign-off's runs may not bind.
+  bit entry_waiting [QUEUE_MACROS][256];
+  bit macros_watched = 1'b0;
+  longint bank_accesses = 0;
+  longint queue_accesses = 0;
+
+  function automatic void check_macros();
+    if (cycle == 2) begin
+      macros_watched = bank_macros_found + queue_macros_found > 0;
+      if (macros_watched && (bank_macros_found != 3 * BANKS || queue_macros_found != QUEUE_MACROS))
+        fail($sformatf("macro watchers found %0d bank macros and %0d queue macros, expected %0d and %0d",
+                       bank_macros_found, queue_macros_found, 3 * BANKS, QUEUE_MACROS));
+    end
+    if (!macros_watched || !judging || near_reset()) begin
+      foreach (entry_waiting[k, row])
+        entry_waiting[k][row] = 1'b0;
+      clear_macro_access();
+      return;
+    end
+    for (int b = 0; b < BANKS; b++)
+      check_bank(b);
+    for (int k = 0; k < QUEUE_MACROS; k++)
+      check_queue(k);
+    clear_macro_access();
+  endfunction
+
+  function automatic void check_bank(int b);
+    bit [2:0] read;
+    bit [2:0] write;
+    bit legal;
+    logic [7:0] row;
+    read = bank_read[b];
+    write = bank_write[b];
+    row = bank_address[b][MACRO_POS_LO];
+    if (read == 3'b000 && write == 3'b000)
+      return;
+    bank_accesses++;
+    if (write == 3'b000)
+      legal = read == 3'b111 && bank_address[b][MACRO_POS_HI] == row && bank_address[b][MACRO_ATTR] == row;
+    else if (read == 3'b000 && write == 3'b101)
+      legal = bank_address[b][MACRO_ATTR] == row;
+    else
+      legal = read == 3'b000 && write == 3'b010;
+    if (!legal)
+      fail($sformatf("bank %0d: macros read %b and written %b in one cycle (attribute, high, low), rows %h %h %h; a bank reads all three macros or writes one beat",
+                     b, read, write, bank_address[b][MACRO_ATTR], bank_address[b][MACRO_POS_HI], row));
+  endfunction
+
+  function automatic void check_queue(int k);
+    logic [7:0] row;
+    logic [5:0] batch;
+    int prim;
+    row = queue_row[k];
+    batch = row[7:2];
+    prim = 8 * row[1:0] + k;
+    queue_accesses += queue_write[k] + queue_read[k];
+    if (queue_write[k]) begin
+      if (entry_waiting[k][row])
+        fail($sformatf("primitive %0d of ring batch %0d written again before the injector read it",
+                       prim, batch));
+      entry_waiting[k][row] = 1'b1;
+      for (int p = 0; p < 3; p++) begin
+        logic [10:0] pointer;
+        logic [5:0] back;
+        pointer = queue_entry[k][11 * p +: 11];
+        back = batch - pointer[10:5];
+        if (back > FREE_DISTANCE)
+          fail($sformatf("primitive %0d of ring batch %0d: pointer %0d is slot %h, %0d batches back, beyond the free distance of %0d",
+                         prim, batch, p, pointer, back, FREE_DISTANCE));
+      end
+    end
+    if (queue_read[k]) begin
+      if (!entry_waiting[k][row])
+        fail($sformatf("primitive %0d of ring batch %0d read with no entry written since its last read",
+                       prim, batch));
+      entry_waiting[k][row] = 1'b0;
+    end
   endfunction
 
   function automatic void check_reset_outputs();
@@ -437,6 +522,11 @@ module gwd_tb #(
              board.draws_ended);
     $display("draw ends: %0d exact with a no_prim word, %0d either form (%0d split)",
              board.exact_no_prim_ends, board.either_ends, board.either_split);
+    if (macros_watched)
+      $display("macro checks: %0d bank accesses and %0d primitive-queue accesses", bank_accesses,
+               queue_accesses);
+    else
+      $display("macro checks: not run, no macro watchers bound");
     $display("FIGURE cycles %0d", cycle);
   endfunction
 
@@ -1580,17 +1670,22 @@ module gwd_tb #(
   // must drop all of these, pulse no return credit and count no dispatch
   // credit until each core answers the restart beat sent after the second
   // reset. Two dispatch credits a core make a counted stale pulse show as a
-  // beat without a credit.
+  // beat without a credit. The cores answer every restart beat in turn, so a
+  // GWD that sent its second beat before the sweep ended would take the late
+  // answer to the first as the answer to the second, and count the core's
+  // credits twice.
   task automatic findings_restart();
     logic [7:0] field;
     longint began;
     bit up;
+    string cores_off;
     set_cores(30, 90, 3);
     set_tiler(READY_RANDOM, 90);
     foreach (cores[c]) begin
       cores[c].answer_min = 20 + 5 * c;
       cores[c].answer_max = 20 + 5 * c;
       cores[c].early_answer_delay = 126 + c % 6;
+      cores[c].answer_in_order = 1'b1;
       cores[c].credits = 2;
       cores[c].accept_min = 20;
       cores[c].accept_max = 30;
@@ -1606,23 +1701,29 @@ module gwd_tb #(
           return;
         end
       end
+      cores_off = "";
       foreach (cores[c]) begin
         longint lead;
         lead = cores[c].last_restart - (reset_rise + cores[c].early_answer_delay);
         if (lead < 5 || lead > 10)
-          fail($sformatf("restart finding: core %0d answered %0d cycles before the first restart beat, not 5 to 10",
-                         c, lead));
+          cores_off = {cores_off, $sformatf(" %0d (%0d)", c, lead)};
       end
+      if (cores_off != "")
+        fail($sformatf("restart finding: early answers not 5 to 10 cycles before the first restart beat, core (cycles):%s",
+                       cores_off));
       if (round == 0) begin
         run_cycles(8);
         pulse_reset(4);
       end
     end
 
+    cores_off = "";
     foreach (cores[c])
       if (cores[c].late_answers != 1)
-        fail($sformatf("restart finding: core %0d sent %0d answers after the second reset to the beat before it",
-                       c, cores[c].late_answers));
+        cores_off = {cores_off, $sformatf(" %0d (%0d)", c, cores[c].late_answers)};
+    if (cores_off != "")
+      fail($sformatf("restart finding: not one answer after the second reset to the beat before it, core (answers):%s",
+                     cores_off));
     began = cycle;
     up = 1'b0;
     while (!up) begin
@@ -1646,6 +1747,7 @@ module gwd_tb #(
       cores[c].answer_min = 2;
       cores[c].answer_max = 40;
       cores[c].early_answer_delay = -1;
+      cores[c].answer_in_order = 1'b0;
     end
     set_cores(30, 90, 3);
   endtask
@@ -1805,6 +1907,21 @@ module gwd_tb #(
     expect_dispatches(centre, 2, "fan finding");
   endtask
 
+  // Model finding M2: with a window of REUSE_BATCHES + 2 batches the forget rule no longer
+  // keeps the tiler from getting an old vertex, so every run checks the design's package first.
+  task automatic check_package();
+    if (gwd_pkg::WINDOW_BATCHES < gwd_pkg::REUSE_BATCHES + 3)
+      fail($sformatf("package: WINDOW_BATCHES %0d is below REUSE_BATCHES + 3 (%0d)",
+                     gwd_pkg::WINDOW_BATCHES, gwd_pkg::REUSE_BATCHES + 3));
+    if (gwd_pkg::WINDOW_BATCHES != WINDOW_BATCHES || gwd_pkg::REUSE_BATCHES != REUSE_BATCHES ||
+        gwd_pkg::CORES != CORES)
+      fail($sformatf("package: the design has %0d batches, reuse %0d and %0d cores, the bench %0d, %0d and %0d",
+                     gwd_pkg::WINDOW_BATCHES, gwd_pkg::REUSE_BATCHES, gwd_pkg::CORES, WINDOW_BATCHES,
+                     REUSE_BATCHES, CORES));
+    if (error_count > 0)
+      finish_run("package");
+  endtask
+
   task automatic run_findings();
     findings_restart();
     findings_repeat();
@@ -1829,6 +1946,7 @@ module gwd_tb #(
       cores[c] = new(c);
     tiler = new();
     board = new();
+    check_package();
 
     case (test)
       "workload": run_workload();

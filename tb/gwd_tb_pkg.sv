@@ -24,6 +24,9 @@ package gwd_tb_pkg;
   // first cycle after the last reset with idx_ready at 1, the end of the tag sweep
   longint ready_rise = -1;
 
+  // the reset after which a late first restart beat was last reported
+  int restart_timing_reported = -1;
+
   function automatic void fail(string message);
     error_count++;
     if (error_count <= ERROR_LIMIT)
@@ -163,5 +166,54 @@ package gwd_tb_pkg;
   bit hold_release = 1'b0;
   bit probe_index [logic [31:0]];
   longint probe_last_beat1 = -1;
+
+  // Macro pin activity at the last rising edge, noted by the watchers bound
+  // into the macro models. Bank macros are numbered low position, high
+  // position, attribute.
+  localparam int BANKS = 8;
+  localparam int QUEUE_MACROS = 8;
+  localparam int FREE_DISTANCE = REUSE_BATCHES + 1;
+  localparam int MACRO_POS_LO = 0;
+  localparam int MACRO_POS_HI = 1;
+  localparam int MACRO_ATTR = 2;
+
+  int bank_macros_found = 0;
+  int queue_macros_found = 0;
+  bit [2:0] bank_read [BANKS];
+  bit [2:0] bank_write [BANKS];
+  logic [7:0] bank_address [BANKS][3];
+  bit queue_read [QUEUE_MACROS];
+  bit queue_write [QUEUE_MACROS];
+  logic [7:0] queue_row [QUEUE_MACROS];
+  logic [33:0] queue_entry [QUEUE_MACROS];
+
+  function automatic void note_bank_access(int bank, int macro, logic write, logic [7:0] address);
+    if (write === 1'b1)
+      bank_write[bank][macro] = 1'b1;
+    else
+      bank_read[bank][macro] = 1'b1;
+    bank_address[bank][macro] = address;
+  endfunction
+
+  function automatic void note_queue_access(int macro, logic write, logic [7:0] row, logic [33:0] entry);
+    if (write === 1'b1) begin
+      queue_write[macro] = 1'b1;
+      queue_entry[macro] = entry;
+    end else begin
+      queue_read[macro] = 1'b1;
+    end
+    queue_row[macro] = row;
+  endfunction
+
+  function automatic void clear_macro_access();
+    foreach (bank_read[b]) begin
+      bank_read[b] = '0;
+      bank_write[b] = '0;
+    end
+    foreach (queue_read[k]) begin
+      queue_read[k] = 1'b0;
+      queue_write[k] = 1'b0;
+    end
+  endfunction
 
 endpackage

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run the findings test of the top bench on the RTL and on copies with a finding's fix undone."""
+"""Run the findings test of the top bench on the RTL and on copies with a finding's fix undone or a mutant planted."""
 import argparse
 import os
 import pathlib
@@ -13,7 +13,10 @@ import time
 
 PASS_LINE = re.compile(r"^BENCH PASS$", re.MULTILINE)
 ERROR_LINE = re.compile(r"^BENCH FAIL run .* cycle \d+: .*$", re.MULTILINE)
+EXPECTED_LINE = re.compile(r"^Bench error: (.*)$")
+MACRO_LINE = re.compile(r"^macro checks: [1-9]\d* bank accesses and [1-9]\d* primitive-queue accesses$", re.MULTILINE)
 PLACEHOLDERS = ("{files}", "{top}", "{plusargs}")
+HERE = pathlib.Path(__file__).resolve().parent
 
 
 def source_path(source, root, copy):
@@ -26,7 +29,8 @@ def source_path(source, root, copy):
 def run_bench(args, root, folder, copy):
     folder.mkdir(parents=True, exist_ok=True)
     files = folder / "files.f"
-    files.write_text("".join(f"{source_path(s, root, copy)}\n" for s in args.sources))
+    sources = args.sources + args.watchers
+    files.write_text("".join(f"{source_path(s, root, copy)}\n" for s in sources))
     command = args.sim
     command = command.replace("{files}", str(files))
     command = command.replace("{top}", args.top)
@@ -57,6 +61,18 @@ def run_bench(args, root, folder, copy):
     return status, bool(PASS_LINE.search(text)), errors, seconds, log
 
 
+# The header of a patch, above its first file, holds its summary line and one "Bench error:"
+# line for each failure that the bench must report, as a regular expression.
+def patch_header(patch):
+    lines = []
+    for line in patch.read_text().splitlines():
+        if line.startswith("--- "):
+            break
+        lines.append(line)
+    expected = [m.group(1) for m in map(EXPECTED_LINE.match, lines) if m]
+    return lines[0], expected
+
+
 def apply_patch(patch, root, copy):
     if copy.exists():
         shutil.rmtree(copy)
@@ -77,9 +93,13 @@ def main():
     parser.add_argument("--plusargs", default="+test=findings")
     parser.add_argument("--out", default="build/findings")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for one run, build included")
-    parser.add_argument("--patches", nargs="+", required=True)
+    parser.add_argument("--patches", nargs="+", required=True, help="findings with their fix undone")
+    parser.add_argument("--mutants", nargs="*", default=sorted(str(p) for p in HERE.glob("*_mutant.patch")),
+                        help="sign-off mutants that survived the bench, as patches (default: those beside this script)")
     parser.add_argument("--sources", nargs="+", required=True,
                         help="sources in compile order; those under rtl/ and tb/ come from the patched copy")
+    parser.add_argument("--watchers", nargs="*", default=["tb/gwd_macro_watch.sv"],
+                        help="bench files bound into the design, after the sources")
     args = parser.parse_args()
 
     missing = [p for p in PLACEHOLDERS if p not in args.sim]
@@ -90,20 +110,25 @@ def main():
     out = root / args.out
     problems = 0
 
-    # real RTL
+    # real RTL, on which the watchers must have seen the macros
     status, passed, errors, seconds, log = run_bench(args, root, out / "real", None)
-    if status == 0 and passed and not errors:
-        print(f"rtl: pass in {seconds:.1f} s")
+    watched = MACRO_LINE.search(log.read_text(errors="replace"))
+    if args.watchers and status == 0 and passed and not errors and not watched:
+        problems += 1
+        print(f"rtl: passes, but the macro checks saw no bank or queue access, see {log}")
+    elif status == 0 and passed and not errors:
+        print(f"rtl: pass in {seconds:.1f} s" + (f", {watched.group(0)}" if watched else ""))
     else:
         problems += 1
         print(f"rtl: FAIL (exit {status}, {seconds:.1f} s), see {log}")
         for line in errors[:5]:
             print(f"  {line}")
 
-    # each finding's fix undone
-    for patch in sorted(pathlib.Path(p) for p in args.patches):
+    # each finding's fix undone, then each mutant
+    patches = sorted(pathlib.Path(p) for p in args.patches) + [pathlib.Path(p) for p in args.mutants]
+    for patch in patches:
         row = patch.name.split("_")[0]
-        summary = patch.read_text().splitlines()[0]
+        summary, expected = patch_header(patch)
         copy = out / row
         applied, message = apply_patch(patch, root, copy)
         if not applied:
@@ -121,15 +146,26 @@ def main():
         elif not errors:
             problems += 1
             print(f"{row}: exit {status} with no bench error line, see {log}")
+        elif not expected:
+            problems += 1
+            print(f"{row}: the patch names no bench error to expect, see {patch}")
         else:
+            missing = [e for e in expected if not any(re.search(e, line) for line in errors)]
+            if missing:
+                problems += 1
+                print(f"{row}: fails, but not with {' and '.join(repr(e) for e in missing)}, see {log}")
+                for line in errors[:3]:
+                    print(f"  {line}")
+                continue
             print(f"{row}: fails as expected (exit {status}, {seconds:.1f} s, {len(errors)} errors)")
             print(f"  {summary}")
-            print(f"  {errors[0]}")
+            for pattern in expected:
+                print(f"  {next(line for line in errors if re.search(pattern, line))}")
 
     if problems:
         print(f"findings: {problems} runs not as expected")
         sys.exit(1)
-    print("findings: the bench fails with each fix undone and passes on the RTL")
+    print("findings: the bench fails as expected with each fix undone and each mutant, and passes on the RTL")
 
 
 if __name__ == "__main__":
