@@ -11,10 +11,12 @@ path shared between the GWD and its neighbour, and each crossing takes one
 cycle.
 
 What is seen at the ports is specified in Phuket-GWD interface. This page
-gives what the cores, the tiler and the chip must do to match it. The pin
-coordinates are those of the routed layout on the frozen outline of
-274.320 x 205.740 um. The bump positions under `Power`_ are still those of
-the first-estimate outline of 269.62 x 202.23 um.
+gives what the cores, the tiler and the chip must do to match it, and how
+to load the hand-off views. Every figure here is measured on the routed
+layout after the post-route ECO, on the frozen outline of
+274.320 x 205.740 um, as ``make signoff`` built it on commit b254fe8. The
+flow is deterministic, so a later build of the same sources gives the same
+layout.
 
 Core links
 ----------
@@ -156,11 +158,22 @@ at the registers is the same on both sides of every link and the links close
 without extra margin. The chip must therefore deliver ``gpu_clk`` to the
 clock pins of the GWD, the cores and the tiler in phase.
 
-The GWD's figure is a bound, and the measured insertion delay will be given
-with the hand-off views once the tree is built. If it differs from the
-figure that the neighbours built to, the chip must deliver the clock earlier
-to the block with the longer tree, by the difference, because otherwise the
-difference comes out of the link budgets.
+The measured tree, from the ``gpu_clk`` pin to the register clock pins,
+is below. The mean arrival is the figure that the neighbours build to, and
+the one from which the port budgets count. The spread is from the earliest
+to the latest register, and the skew is the own check's figure over every
+sink (Phuket-GWD specification, Clocking).
+
+======  =============  ==============  ============  =======
+corner  mean arrival   earliest        latest        skew
+======  =============  ==============  ============  =======
+SS      293.6 ps       264.7 ps        321.9 ps      49.0 ps
+FF      186.2 ps       166.5 ps        208.3 ps      37.1 ps
+======  =============  ==============  ============  =======
+
+If the neighbours' mean arrival differs from the GWD's, the chip must
+deliver the clock earlier to the block with the longer tree, by the
+difference, because otherwise the difference comes out of the link budgets.
 
 There is no other clock, and no clock leaves the block. The clock gates
 inside use ``scan_en`` as their test enable and need nothing from the chip.
@@ -242,37 +255,40 @@ Power
 
 The grid is fed from flip-chip bumps in a staggered array, one supply pair
 (``VDD``, ``VSS``) for the whole block. The ``VDD`` bumps sit on a 50 um
-grid centred on the die and the ``VSS`` bumps on the same grid shifted by
-25 um in x and in y, each at least 10 um inside the die edge. Each bump has a
-16 um pad over a 4 um M9 bump strap of its net. For the first-estimate die
-that gives 15 ``VDD`` and 16 ``VSS`` bumps.
+grid centred on the die in x, with their rows 12.5 um above the die centre
+and its multiples of 50 um, and the ``VSS`` bumps on the same grid shifted
+by 25 um in x and in y. Each bump has a 16 um pad that lands on the block's
+own M9 straps of its net, which are the supply pins of the abstract.
 
-=====  =================================  ======================
-net    x (um)                             y (um)
-=====  =================================  ======================
-VDD    34.81, 84.81, 134.81, 184.81,      51.12, 101.12, 151.12
-       234.81
-VSS    59.81, 109.81, 159.81, 209.81      26.12, 76.12, 126.12,
-                                          176.12
-=====  =================================  ======================
+=====  =====================================  ===============================
+net    x (um)                                 y (um)
+=====  =====================================  ===============================
+VDD    37.16, 87.16, 137.16, 187.16, 237.16   15.37, 65.37, 115.37, 165.37
+VSS    12.16, 62.16, 112.16, 162.16, 212.16,  40.37, 90.37, 140.37, 190.37
+       262.16
+=====  =====================================  ===============================
+
+That is 20 ``VDD`` and 24 ``VSS`` bumps. The figures below are sign-off's,
+on the workload of the top testbench in mode func at 0.7 V.
 
 =================================  ==================================
 item                               value
 =================================  ==================================
-static IR drop limit               3% per rail, 21 mV at 0.7 V
-estimated drop                     about 17 mV (Phuket-GWD floorplan,
-                                   IR budget)
-estimated power                    147 mW, of which 87 mW in macros
-current                            about 210 mA per rail, 14 mA per
+supply                             0.7 V, one domain
+workload power                     152.0 mW, of which 131.9 mW in
+                                   the macros
+static IR drop, workload           2.46% (17.2 mV) on ``VDD``, 1.35%
+                                   (9.4 mV) on ``VSS``, limit 3%
+                                   (21 mV) per rail
+current                            about 217 mA per rail, 11 mA per
+                                   ``VDD`` bump and 9 mA per ``VSS``
                                    bump
 =================================  ==================================
 
-The bumps land on the block's own M9 straps, so the whole 3% is spent inside
-the GWD, from the bumps to the cell and macro pins. Any drop in the package
-and the bumps themselves is outside that budget and must be carried by the
-chip. The power figure is a planning estimate, with 3 mW for each 256x64
-macro and 1.5 mW for each smaller one, until the power analysis with the
-workload activity replaces it. No static IR analysis has been run yet.
+The macro figure is pessimistic by about 45 mW (Phuket-GWD specification,
+Power). The whole 3% is spent inside the GWD, from the bumps to the cell
+and macro pins, so any drop in the package and the bumps themselves is
+outside that budget and must be carried by the chip.
 
 Signals route on M1 to M7 and the grid uses M8 and M9, so no layer over the
 block is free for chip routing.
@@ -284,8 +300,8 @@ Test
 item                    value
 ======================  ==============================================
 chains                  16, from ``scan_in[k]`` to ``scan_out[k]``
-chain length            balanced within one flop, about 1,300 flops
-                        each at the estimate of 21,000 flops
+chain length            balanced within one flop, 1,309 or 1,310
+                        flops each (20,955 flops)
 shift                   mode shift, ``scan_en`` at 1, ``gpu_clk`` at
                         10 ns (100 MHz), about 13 us per load
 ``scan_en`` in func     0
@@ -396,50 +412,78 @@ The GWD does not see a reset of the tiler, so the tiler must hold
 Hand-off views
 --------------
 
-The Makefile will build the views below from the routed layout. None of them
-exists yet, because the design is not routed, and none has a make target
-yet.
+``make handoff`` builds the views into ``build/handoff`` from the database
+of the post-route ECO. The LEF and both timing models are also committed in
+``views/``, and sign-off checks that they equal the ones just built.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 54 16
+   :widths: 20 22 58
 
    * - view
-     - format
+     - files
      - content
-     - status
    * - layout
-     - GDS
+     - ``gwd.gds``
      - the routed block merged with the kit's cell layouts. The kit's macros
        have no layout, so each of the 42 stands as an empty cell of its own
        name.
-     - not built
    * - abstract
-     - LEF
-     - outline, pins as in `Pins`_, and obstructions on M1 to M9
-     - not built
+     - ``gwd.lef``
+     - outline, signal pins as in `Pins`_, the M9 straps of ``VDD`` and
+       ``VSS`` as supply pins, and obstructions on M1 to M9 with each pin
+       cut out
    * - timing model
-     - Liberty, one per corner
+     - ``gwd_SS.lib``, ``gwd_FF.lib``
      - arcs at the pins in mode func, at SS (0.63 V, 100 C) and at FF
-       (0.77 V, 0 C)
-     - not built
+       (0.77 V, 0 C), each written with that corner alone loaded
    * - netlist
-     - Verilog
-     - the routed netlist, with the scan chains and the clock tree
-     - not built
+     - ``gwd.v``, ``gwd_physical.v``
+     - the routed netlist with the scan chains and the clock tree, without
+       and with the filler, tap and decap cells
    * - parasitics
-     - SPEF, one per corner
-     - the routed nets at SS and FF
-     - not built
+     - ``gwd_SS.spef``, ``gwd_FF.spef``
+     - the routed nets, extracted with the kit's rules (one model serves
+       both corners)
    * - constraints
-     - SDC, one per mode
-     - func and shift, with the port budgets of `Port budgets`_
-     - not built
+     - ``gwd_<mode>_<corner>.sdc``
+     - func and shift at SS and FF, with every port budget as a number
+       counted from the measured mean arrival, sourcing no other file
 
-The macros have a typical timing view only, so their arcs carry a 10%
-derate in the block's constraints, and the timing models include it. The
-models are written without the port drivers that the block's own checks
-assume, so the chip times each link with its real driver. The block's
-constraints refer the port budgets to the mean clock arrival through a
-procedure of the sign-off installation, so the hand-off SDC will give those
-offsets as plain numbers, readable by any timer.
+To time the chip on the models, read ``gwd.lef`` with the other LEFs and
+``gwd_SS.lib`` or ``gwd_FF.lib`` with the corner's cell libraries, one
+corner per session, and instantiate ``gwd`` from the chip's netlist. For
+flat timing, read ``gwd.v`` and the corner's SPEF with ``read_spef -path``
+on the GWD's instance. Note the following when the models are used.
+
+* The models carry no on-chip variation. The block is signed off with
+  derates of 0.95 and 1.05 on cells and wires (0.90 and 1.10 on the
+  macros), so the chip must set the same derates on the GWD's instance.
+  Without them the models' clock-to-output arcs read up to 30 ps early on
+  late paths and up to 28 ps late on early ones at SS, which makes hold at
+  the neighbours' inputs look better than it is.
+* The models are written without the port drivers that the block's own
+  checks assume, so the chip times each link with its real driver.
+* ``gpu_rst_n`` is bounded inside the block by a maximum delay that ignores
+  the clock latency. A Liberty arc cannot say that, so the models give it
+  an ordinary setup arc to the synchronizer, which differs from the block's
+  bound by the synchronizer's clock latency (280 ps at SS). The chip must
+  treat the pin as asynchronous, as `Reset`_ says.
+* The models' arcs agree with the routed netlist and its SPEF within 0.7 ps
+  at both corners on every link and scan port.
+* The hand-off SDC times outputs without clock reconvergence credit against
+  the reference register, so its output slacks read 6 to 41 ps below those
+  of the block's own constraints.
+
+What the block needs from the chip
+----------------------------------
+
+* ``gpu_clk`` in phase at the GWD, the cores and the tiler, with the trees
+  built to the mean arrival above.
+* The bumps of `Power`_ on the block's M9 straps, and the package drop
+  outside the 3% that the block spends.
+* No chip routing over the block, since M8 and M9 carry the grid.
+* Neighbours that meet the link rules and budgets above, drive each input
+  at least as strongly as a ``BUFx2_ASAP7_75t_L`` and load each output with
+  at most 4 fF.
+* ``scan_en`` held at 0 outside test.

@@ -21,6 +21,9 @@ macro grids and pads  GDS, power and IR   +21.0      0         +5.2      4      
 first passing run     full sign-off       +32.2 (d)  0         +3.3 (d)  6         0        56,439 (c)  2026-12-24-macro-grids-and-pads.rst
 final grid sign-off   full sign-off       +26.5 (d)  0         +4.6 (d)  4         0        56,439 (c)  2026-12-24-macro-grids-and-pads.rst
 mutant survivors      RTL bench, mutants  n/a        n/a       n/a       n/a       n/a      n/a         2026-12-24-survivors-and-findings.rst
+hold margin 18 ps     GDS and ECO         +18.7      0         +18.3     4         0        56,439 (c)  2026-12-24-hold-closure-and-eco.rst
+post-route ECO        GDS and ECO         +20.5      0         +16.6     4         0        56,439 (c)  2026-12-24-hold-closure-and-eco.rst
+ECO sign-off          full sign-off       +22.6 (d)  0         +15.6(d)  4         0        56,439 (c)  2026-12-24-hold-closure-and-eco.rst
 ====================  ==================  =========  ========  ========  ========  =======  ==========  ===================================
 
 (c) Die area. (d) Sign-off's own figures, worst over modes and corners.
