@@ -25,6 +25,7 @@ hold margin 18 ps     GDS and ECO         +18.7      0         +18.3     4      
 post-route ECO        GDS and ECO         +20.5      0         +16.6     4         0        56,439 (c)  2026-12-24-hold-closure-and-eco.rst
 ECO sign-off          full sign-off       +22.6 (d)  0         +15.6(d)  4         0        56,439 (c)  2026-12-24-hold-closure-and-eco.rst
 hand-off views        views, arcs         n/a        n/a       n/a       n/a       n/a      n/a         2026-12-24-handoff-views.rst
+release 1.0           full sign-off       +22.6 (d)  0         +15.6(d)  4         0        56,439 (c)  2026-12-24-release-1.0.rst
 ====================  ==================  =========  ========  ========  ========  =======  ==========  ===================================
 
 (c) Die area. (d) Sign-off's own figures, worst over modes and corners.
