@@ -15,8 +15,8 @@ gives what the cores, the tiler and the chip must do to match it, and how
 to load the hand-off views. Every figure here is measured on the routed
 layout after the post-route ECO, on the frozen outline of
 274.320 x 205.740 um, as ``make signoff`` built it on commit b254fe8. The
-flow is deterministic, so a later build of the same sources gives the same
-layout.
+flow is deterministic, and release 1.0 (commit 9f5f1d4) has the same
+layout and figures.
 
 Core links
 ----------
