@@ -444,7 +444,7 @@ load                           count   each     total
 =============================  ======  =======  ==========
 fakeram_256x64                 16      3.0 mW   48 mW
 other macros                   26      1.5 mW   39 mW
-standard cells (first est.)   85,000           60 mW
+first estimate of cells        85,000           60 mW
 total                                           147 mW
 =============================  ======  =======  ==========
 
