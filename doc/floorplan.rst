@@ -226,87 +226,8 @@ Repeaters can only be placed where there are cell rows, which is in the
 strips, the spine, the gaps, the pin channels and the bands' logic. We keep
 every unrepeated run under 60 um, except across a bank field, where a run
 over the macros is up to 76 um long. On M6 that is about 0.9 kOhm and 13 fF,
-which one strong buffer drives without a repeater. The stations named below
+which one strong buffer drives without a repeater. The stations of each bus
 are the ones that the latency tables in the specification count.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 12 38 32
-
-   * - bus
-     - wires
-     - from and to
-     - stations
-   * - index input
-     - 136
-     - idx pins to the input unit
-     - pin registers only
-   * - dispatch trunks
-     - 2 x 100
-     - beat register at the staging pair to the pin registers of one side
-     - trunk station at the north end of each edge strip
-   * - credit and answer pulses
-     - 2 x 8
-     - pin registers to the dispatcher
-     - one station per side, beside the trunk station
-   * - return links
-     - 8 x 109
-     - pin register to the port FIFO
-     - station at the spine edge
-   * - return credits
-     - 8
-     - spine arbiter to the credit pin register
-     - none
-   * - bank write buses
-     - 8 x 106
-     - spine arbiter to the write register at the bank's channel mouth
-     - the write register
-   * - attribute writes
-     - 8 x 41
-     - spine arbiter to the attribute pair in the south band
-     - the write register at the channel mouth
-   * - read requests
-     - 8 x 9
-     - injector to the read register at the bank's channel mouth
-     - the read register
-   * - bank read data, outer banks
-     - 4 x 128
-     - outer bank channel mouth to the output register
-     - none
-   * - bank read data, inner banks
-     - 4 x 128
-     - inner bank channel mouth to the output register
-     - none
-   * - attribute and queue reads
-     - 8 x 32, 8 x 34
-     - south band pairs to the injector
-     - none
-   * - primitive-queue writes
-     - 8 x 43
-     - assembler to the queue pairs
-     - one station in the spine, with a matching register on the west half
-   * - ready checks
-     - 3 x 11, 24
-     - injector to the ready sub-arrays
-     - none
-   * - tiler output
-     - 513
-     - output register to the tile pins
-     - none
-   * - ``tile_ready``
-     - 1 to 514
-     - pin to the output enables and the fetch-queue pop
-     - none
-
-The outer banks take their read data down their own field so that the spine
-keeps its vertical tracks for the inner banks, the attribute writes and the
-read requests. Across the west edge of the south centre the outer banks,
-attribute and queue reads and the read requests come to about 610 wires,
-against about 1,180 tracks on M4 and M6 in the south band and the gap above
-it.
-
-Measured on the routed layout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below is generated from the routed layout by ``make report-buses``.
 Each bus is split into hops between its stations, and the wires of a hop are
@@ -322,6 +243,13 @@ the layout after the post-route ECO (``7_eco.def``) as ``make signoff``
 built it on commit b254fe8, timed with the SPEF of ``make handoff``.
 
 .. include:: busplan.rst
+
+The outer banks take their read data down their own field so that the spine
+keeps its vertical tracks for the inner banks, the attribute writes and the
+read requests. Across the west edge of the south centre the outer banks,
+attribute and queue reads and the read requests come to about 610 wires,
+against about 1,180 tracks on M4 and M6 in the south band and the gap above
+it.
 
 Every bus keeps its stations in the netlist, so the latencies of the
 specification hold, but the placer has not kept them where the plan put
