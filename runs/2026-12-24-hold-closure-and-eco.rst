@@ -68,12 +68,7 @@ nets in detail, fills, extracts again and writes ``7_eco.odb``, ``.def``,
 ``7_eco.rpt``. It stops if the router leaves a violation or if the outline,
 a macro or a pin has moved. Both guards were seen to fail once, on a copy of
 the script that planted a router marker and on one that moved a macro by
-54 nm:
-
-::
-
-   Error: eco_bad_route.tcl, 126 eco: the router left violations, see .../7_eco_drc.rpt
-   Error: eco_bad_macro.tcl, 130 eco: the outline, a macro or a pin has moved
+54 nm, each stopping with its own message (tools/logs/eco_first.txt).
 
 Its report in the sign-off run below (20 s of the flow's 3.5 minutes):
 
