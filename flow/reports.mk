@@ -1,6 +1,6 @@
-# Bus plan, pin list and worst paths of the routed layout
+# Bus plan, pin list, worst paths and the scan_en tree of the routed layout
 #
-# make reports         bus plan table, pin list and worst-path tables
+# make reports         bus plan table, pin list, worst-path tables and the scan_en tree
 # make reports-fails   each generator against its bad case in tests/cases/reports_bad
 
 ifndef REPORTS_MK
@@ -27,13 +27,14 @@ REPORT_PATH_COUNT ?= 10
 REPORT_OUT ?= $(BUILD)/reports
 REPORT_BUSPLAN ?= doc/busplan.rst
 REPORT_PINS ?= doc/pins.csv
+REPORT_SCAN_EN ?= doc/scan_en.rst
 REPORT_PATHS ?= $(REPORT_OUT)/paths.rst
 
 REPORT_TOOL = $(OPENROAD_EXE) -threads $(REPORT_THREADS) -no_init -exit
 
-.PHONY: reports report-buses report-pins report-paths report-inputs reports-fails
+.PHONY: reports report-buses report-pins report-paths report-scan-en report-inputs reports-fails
 
-reports: report-buses report-pins report-paths
+reports: report-buses report-pins report-paths report-scan-en
 
 report-inputs:
 	@test -n "$(OPENROAD_EXE)" || { echo "OPENROAD_EXE is not set (tools/tools.mk)"; exit 1; }
@@ -43,12 +44,12 @@ report-inputs:
 	@mkdir -p $(REPORT_OUT)
 
 # Settings of the timing sessions, which load the layout as the checks do (checks/load.tcl)
-report-buses report-paths: export CHECK_LEFS := $(CHECK_LEFS)
-report-buses report-paths: export CHECK_DEF := $(REPORT_DEF)
-report-buses report-paths: export CHECK_RC_TCL := $(CHECK_PLATFORM)/setRC.tcl
-report-buses report-paths: export CHECK_MACRO_LIBS := $(foreach macro,$(CHECK_MACROS),$(CHECK_LIB_DIR)/$(macro).lib)
-report-buses report-paths: export CHECK_LIBS_SS := $(call check-corner-libs,SS)
-report-buses report-paths: export CHECK_LIBS_FF := $(call check-corner-libs,FF)
+report-buses report-paths report-scan-en: export CHECK_LEFS := $(CHECK_LEFS)
+report-buses report-paths report-scan-en: export CHECK_DEF := $(REPORT_DEF)
+report-buses report-paths report-scan-en: export CHECK_RC_TCL := $(CHECK_PLATFORM)/setRC.tcl
+report-buses report-paths report-scan-en: export CHECK_MACRO_LIBS := $(foreach macro,$(CHECK_MACROS),$(CHECK_LIB_DIR)/$(macro).lib)
+report-buses report-paths report-scan-en: export CHECK_LIBS_SS := $(call check-corner-libs,SS)
+report-buses report-paths report-scan-en: export CHECK_LIBS_FF := $(call check-corner-libs,FF)
 
 # one session: $(1) script, $(2) corner, $(3) log and results name, $(4) further settings
 define report-session
@@ -97,6 +98,15 @@ report-paths: report-inputs
 	  --layout "$(REPORT_LAYOUT)" --commit "$(REPORT_COMMIT)" --out $(REPORT_PATHS)
 	@echo "worst-path tables: $(REPORT_PATHS)"
 
+# scan_en tree at SS under the shift constraints
+# Both modes hold scan_en constant, so the session lifts the constant to time the tree at all.
+report-scan-en: report-inputs
+	@rm -f $(REPORT_OUT)/scan_en.tsv
+	$(call report-session,flow/report_scan_en.tcl,SS,scan_en,CHECK_SDC=constraints/gwd_shift.sdc)
+	$(PYTHON) flow/report_scan_en.py --results $(REPORT_OUT)/scan_en.tsv --layout "$(REPORT_LAYOUT)" \
+	  --commit "$(REPORT_COMMIT)" --out $(REPORT_SCAN_EN)
+	@echo "scan_en table: $(REPORT_SCAN_EN)"
+
 # Bad cases
 # Each generator must stop with an error on its bad input and print the message that expected
 # gives for it. The layout sessions load a two-flop design without macros or parasitics.
@@ -137,5 +147,9 @@ reports-fails:
 	$(call report-bad-case,report_pins.py,$(PYTHON) flow/report_pins.py --def $(REPORT_CASE)/bad.def \
 	  --macro-lef $(REPORT_MACRO_LEFS) --outline $(REPORT_OUTLINE) --layout bad.def --commit bad \
 	  --csv $(REPORT_BAD_OUT)/pins.csv --summary $(REPORT_BAD_OUT)/pins_summary.tsv)
+	$(call report-bad-case,report_scan_en.tcl,env REPORT_RESULTS=$(REPORT_BAD_OUT)/scan_en.tsv \
+	  $(REPORT_TOOL) flow/report_scan_en.tcl)
+	$(call report-bad-case,report_scan_en.py,$(PYTHON) flow/report_scan_en.py --results $(REPORT_CASE)/scan_en.tsv \
+	  --layout bad.def --commit bad --out $(REPORT_BAD_OUT)/scan_en.rst)
 
 endif
