@@ -9,8 +9,10 @@
 # make checks          own layout and timing checks of the final layout
 # make reports         bus plan, pin list and worst paths of the routed layout
 # make handoff         hand-off views of the routed block: GDS, LEF, Liberty, netlists, SPEF and SDC
-# make signoff         from a clean checkout to GDS and the views, sign-off in full and the own
-#                      checks, outside CI
+# make rotate          release 1.1: the rotating tie-break as a functional ECO on release 1.0's
+#                      routed database (flow/rotate.mk)
+# make signoff         from a clean checkout to GDS and the views of both releases, sign-off in full
+#                      and the own checks of each, outside CI
 
 SHELL := /bin/bash
 ROOT := $(CURDIR)
@@ -27,14 +29,22 @@ SIGNOFF_JOBS ?= 4
 -include flow/handoff.mk
 -include checks/checks.mk
 -include flow/reports.mk
+-include flow/rotate.mk
+-include flow/rotate_handoff.mk
+-include tools/rotate.mk
 
-.PHONY: test test-model test-bench test-units model lock early signoff signoff-layout
+.PHONY: test test-rotate test-model test-bench test-units model lock early signoff signoff-layout
 
 # project test command
-test: test-model test-bench test-units findings-fails check-floorplan-fails handoff-fails reports-fails
+test: test-model test-bench test-units findings-fails check-floorplan-fails handoff-fails reports-fails \
+  test-rotate rotate-plan-fails rotate-bench-fails
 
 test-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
+
+# release 1.1's bench and mutants on the patched copy
+test-rotate: rotate-source
+	signoff run signoff/gwd_rotate.toml -j $(SIGNOFF_JOBS) --only design,bench,coverage,mutants --out $(BUILD)/signoff/test-rotate
 
 test-model:
 	$(PYTHON) -m pytest -q model
@@ -62,8 +72,13 @@ signoff-layout:
 # From a clean checkout: synthesis, the flow to GDS, the hand-off views, sign-off in full and
 # the own checks
 # The own checks run even when sign-off fails, and the target fails if either does.
+# Release 1.0 first, then release 1.1's ECO on its database; each configuration runs and each
+# layout's own checks run even when an earlier one fails.
 signoff:
 	$(MAKE) synth equiv final equiv-final handoff
+	$(MAKE) rotate-equiv rotate-equiv-final
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/full || status=$$?; \
 	  $(MAKE) checks scan-sim xcheck-netlist XCHECK_NETLIST=$(BUILD)/flow/results/asap7/gwd/base/7_eco.v \
-	  || status=1; exit $$status
+	  || status=1; \
+	  signoff run signoff/gwd_rotate.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/rotate || status=$$?; \
+	  $(MAKE) rotate-checks || status=1; exit $$status

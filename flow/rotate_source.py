@@ -1,0 +1,32 @@
+#!/usr/bin/env python3
+"""Copy of the frozen sources with the release 1.1 patch applied, and a design description that names the copy."""
+
+import argparse
+import json
+import pathlib
+import shutil
+import subprocess
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("--patch", required=True)
+parser.add_argument("--out", required=True)
+parser.add_argument("files", nargs="+")
+args = parser.parse_args()
+
+out = pathlib.Path(args.out)
+if out.exists():
+    shutil.rmtree(out)
+for name in args.files:
+    target = out / name
+    target.parent.mkdir(parents=True, exist_ok=True)
+    shutil.copy2(name, target)
+subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-d", str(out), "-i",
+                str(pathlib.Path(args.patch).resolve())], check=True)
+
+# Paths of the design description count from the project's root
+design = json.loads((out / "design.json").read_text())
+inside = lambda name: str(out / name) if (out / name).exists() else name
+design["files"] = [inside(name) for name in design["files"]]
+design["bench"]["files"] = [inside(name) for name in design["bench"]["files"]]
+(out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+print(f"rotate_source: {len(args.files)} files copied to {out}, patch applied")

@@ -1,0 +1,15 @@
+// Changed netlist of the plan's test: the output y is inverted
+module gwd (clk, a, b, y);
+  input clk;
+  input a;
+  input b;
+  output y;
+  wire n1, n2, q1, q2, q3, q4;
+  DFFHQNx1_ASAP7_75t_R \r1$_DFF_P_ (.CLK(clk), .D(a), .QN(q1));
+  OR2x2_ASAP7_75t_R g1 (.A(q1), .B(b), .Y(n1));
+  DFFHQNx1_ASAP7_75t_R \r2$_DFF_P_ (.CLK(clk), .D(n1), .QN(q2));
+  INVx1_ASAP7_75t_R g2 (.A(a), .Y(n2));
+  DFFHQNx1_ASAP7_75t_R \r3$_DFF_P_ (.CLK(clk), .D(n2), .QN(q3));
+  DFFHQNx1_ASAP7_75t_R \r4$_DFF_P_ (.CLK(clk), .D(n1), .QN(q4));
+  INVx1_ASAP7_75t_R g3 (.A(q3), .Y(y));
+endmodule
