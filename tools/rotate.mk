@@ -62,10 +62,13 @@ rotate-equiv-final:
 	@cd "$$(realpath $(ROTATE_EQUIV_DIR))" && { eqcheck --config inputs/equiv.yaml > result/eqcheck.out 2>&1; status=$$?; \
 	  tail -1 result/eqcheck.out; exit $$status; }
 
-# One XOR2 of a copy of the routed netlist becomes an XNOR2; only exit 1 (not equivalent) counts.
+# The first XOR2 of the copied cones, in a copy of the routed netlist, becomes an XNOR2; only exit 1
+# (not equivalent) counts. A gate of the released part gave no answer (exit 2): its difference
+# showed only under a pairing of registers that the names did not give.
 rotate-equiv-final-fails:
 	$(call rotate-equiv-inputs,$(ROTATE_EQUIV_DIR)-bad)
-	$(PYTHON) tools/equiv_break.py $(ROTATE_EQUIV_DIR)-bad/inputs/candidate.v --out $(ROTATE_EQUIV_DIR)-bad/inputs/bad.v
+	$(PYTHON) tools/equiv_break.py $(ROTATE_EQUIV_DIR)-bad/inputs/candidate.v --out $(ROTATE_EQUIV_DIR)-bad/inputs/bad.v \
+	  --instance $$(grep -m 1 -oE '^ *XOR2x[0-9]+_ASAP7_75t_[A-Z]+ +eco_[0-9]+' $(ROTATE_EQUIV_DIR)-bad/inputs/candidate.v | awk '{print $$2}')
 	$(call rotate-equiv-job,$(ROTATE_EQUIV_DIR)-bad,bad.v)
 	@cd "$$(realpath $(ROTATE_EQUIV_DIR)-bad)" && { eqcheck --config inputs/equiv.yaml > result/eqcheck.out 2>&1; status=$$?; \
 	  tail -1 result/eqcheck.out; \
