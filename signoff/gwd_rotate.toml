@@ -21,10 +21,16 @@ keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the tie flops are new registers of release 1.1, and the removed gates fed only the data inputs that the ECO rewired"
 
 # ECO size, bounded from the patch's synthesized cone: 2,129 gates and 28 flops copied, 1,455 gates
-# removed, and up to 1,000 cells of repair
+# removed, and up to 1,000 cells of repair. The nets are the cones' own (about 2,160), their 272
+# leaves, the 378 rewired data inputs and the clock nets of the new flops, and about as many again
+# that the router moves around them.
 [[goal]]
 figure = "cells_added"
 max = 3200
+
+[[goal]]
+figure = "nets_rerouted"
+max = 6000
 
 [[goal]]
 figure = "cells_removed"
