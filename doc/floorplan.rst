@@ -279,9 +279,143 @@ It costs hold margin and slew. Before the post-route ECO two hops had under
 registers (5.2 ps, then the block's worst hold) and the bank write
 registers to the position macros (9.6 ps). The ECO's hold buffers bring
 every hop to 17 ps or more, and they are counted in the repeaters above.
-Stations held by region, and repeaters in the pin channels, are
-what we would try first if a later change takes setup slack from these
-buses.
+
+Holding the plan in a new layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 keeps the layout above as it is. A derivative that starts a new
+layout should hold the stations and layers by construction rather than
+leave them to the placer and the router. Nothing in this section has been
+tried on the block yet.
+
+The installed OpenROAD (26Q2) gives these handles.
+
+* A station register can be placed by script before global placement with
+  ``place_inst -name NAME -location {x y} -status FIRM``, after finding its
+  flops by the same name patterns as ``flow/buses.tsv``. The global placer
+  and the legalizer then leave it where it is. A fence region in the
+  database (``dbRegion`` with a ``dbGroup``) would hold a group more
+  loosely, but we would first have to show that the placer keeps cells
+  inside one.
+* ``create_blockage -region {x1 y1 x2 y2} -max_density 30`` keeps part of a
+  gap free for the repeaters of the buses that cross it.
+* There is no layer range per net. ``set_routing_layers`` sets one range
+  for every signal net and one for the clocks, and a non-default rule
+  (``create_ndr``, ``assign_ndr``) sets width, spacing and vias, not layers.
+  A bus can still be held to M5 to M7 through its route guides: the global
+  router's guides are written with ``write_guides``, the bus nets' guides
+  are moved to those layers by script, and ``read_guides`` loads them again
+  before detailed routing. ``set_global_routing_region_adjustment`` can
+  lower the capacity of M3 and M4 over a box such as the north band, but
+  that lifts every net in the box, not only the buses.
+* A repeater can be put at a given point with
+  ``insert_buffer -net NET -location {x y}``, and ``set_dont_touch`` keeps
+  the later repair from moving or removing it.
+
+The coordinates below are die coordinates of the frozen outline, with the
+macro edges of the routed layout. The bank pin channels run from x = 34.6
+to 45.3 (bank 0 and bank 2 below it), 78.8 to 89.6 (banks 1 and 3), 184.7 to
+195.5 (banks 5 and 7) and 229.0 to 239.7 um (banks 4 and 6). Their mouths
+open into the gap north of the fields (y = 145.8 to 161.0) for the north
+row and the gap south of the fields (y = 44.7 to 59.9) for the south row.
+A bank's 106 write flops and 9 read flops take about 42 um2, so a box of
+14 x 8 um holds them at about 40% density.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - bus
+     - measured (table above)
+     - what would hold the plan
+   * - bank write buses
+     - The write registers of all banks are spread over x = 46 to 110,
+       y = 50 to 169. Runs reach 233 um into the position macros, and 19%
+       of that hop is on M4.
+     - Each bank's ``wr_*`` flops are placed FIRM in a 14 x 8 um box
+       centred on its channel, at y = 147 to 155 for the north row and
+       y = 51 to 59 for the south row. The run into the channel is then
+       under 60 um. The leg from the spine arbiter to an outer bank runs
+       about 70 um along the gap, with one repeater near x = 62 or 212,
+       where a blockage at 30% keeps room. The hop is guided onto M6.
+   * - attribute writes
+     - Runs reach 169 um, and a third of the wire is on M6, which the plan
+       did not name.
+     - The attribute data leaves the same write register box. For the
+       south row it is about 20 um down the small pin channel of its
+       attribute pair (x = 66.3 to 72.8, 91.6 to 98.0, 176.3 to 182.8 and
+       201.5 to 208.0) on M5. For the north row it crosses the south bank
+       row on M7, about 90 um to a repeater in the south gap at the foot of
+       the same bank channel, which is longer than the plan's 76 um because
+       the bank channels hold no rows.
+   * - read requests
+     - The read registers of all banks sit together in the spine
+       (x = 145 to 164, y = 62 to 68). Runs reach 133 and 160 um.
+     - The ``read_*`` flops share the write register box at their
+       channel's mouth, which brings the run into the macros under 60 um.
+       The requests leave the injector through repeaters at the south end
+       of the spine (y = 45 to 60) and at the inner channel mouths, on M5
+       to M7 by their guides.
+   * - return links
+     - Pin registers, stations and FIFO words are spread from x = 5 to
+       271. Runs reach 109 to 123 um, and about 30% of each hop is on M4.
+     - The ``pin_*`` flops of each port are placed FIRM in its edge strip
+       (x = 2.7 to 17.9 or 256.4 to 271.6) at its segment's height
+       (y = 182.4, 143.6, 104.8 and 66.1 for cores 0 to 3 and 4 to 7),
+       and the ``station_*`` flops at the spine edge at the same height
+       (x = 106.3 to 112 or 162 to 168). The crossing between them is the
+       field's width, about 89 um on M6, which needs a strong driver at the
+       pin register. The FIFO words follow their station into the spine.
+   * - return credits
+     - The credit register of core 4 sits in the spine (x = 124), so its
+       port buffer drives 145 um to the east pin. 29% of the first hop is
+       on M4.
+     - Each ``ret_credit`` flop is placed FIRM in its edge strip beside its
+       pin. Its long leg is then the crossing from the spine, which is
+       guided onto M6 as for the return links.
+   * - dispatch trunks
+     - The west trunk station sits at x = 58 to 81 in the north band, not
+       at the north end of the west strip. Runs reach 102 and 118 um, and
+       25 to 39% of the wire is on M4.
+     - The ``g_side`` and ``station_*`` flops of each side are placed FIRM
+       at the north end of their strip (y = 190 to 203). The west trunk
+       then runs about 200 um along the north band from the beat register
+       at the staging pair, with repeaters every 55 um on M6, and the trunk
+       down each strip gets repeaters at y = 150 and 100 on M5 or M7.
+   * - credit and answer pulses
+     - The credit pin registers lie in part at x = 80 to 149, and the
+       credit station at x = 30 to 81. Runs reach 108 and 115 um, with up
+       to 66% on M4.
+     - The ``credit_pin`` flops are placed FIRM in the strip beside their
+       pins, and the ``credit_station`` and ``answer_station`` flops beside
+       the trunk station at the north end of each strip, as the plan has
+       it. The pulses then share the trunk's repeater points, on M5 and M6.
+   * - bank read data, outer and inner banks
+     - No station. Runs reach 181 um (outer) and 137 um (inner) from the
+       macro pins to the first gate in the south centre.
+     - A repeater on each bit at the south mouth of its bank channel
+       (y = 45 to 60), held there by ``insert_buffer -location`` after
+       placement, cuts the run in two. The north row's data still crosses
+       the south bank row, up to about 87 um. The nets are guided onto M5
+       to M7 as the plan names.
+   * - attribute and queue reads
+     - No station. Runs reach 94 um from the attribute macros and 164 um
+       from the queue macros, with 37% of the attribute reads on M4.
+     - Repeaters in the south gap above the queue pairs (x = 20 to 50 and
+       225 to 255), for which a blockage at 30% keeps room, bring the queue
+       reads under 60 um. The reads are guided onto M6.
+   * - primitive-queue writes
+     - The write station lies east of the south centre (x = 186 to 239,
+       y = 31 to 57). Runs reach 202 um, and half the wire is on M6 where
+       the plan named M5 and M7.
+     - The station for queues 4 to 7 is placed FIRM at the south end of
+       the spine and the matching register for queues 0 to 3 in the south
+       gap above their pairs (x = 5 to 55, y = 45 to 60), as the plan has
+       it. A repeater in the south gap near x = 215 serves queues 4 to 7.
+       The hop is guided onto M5 and M7.
+
+The index input, ``tile_ready``, the ready checks and the tiler output keep
+their runs under 100 um and need none of this.
 
 Power grid
 ----------
@@ -404,3 +538,109 @@ pins, so the drop inside a macro's own grid counts in full. On the
 workload, the grid above keeps the drop to 17.2 mV (2.46%) on VDD, at a
 tag register file, and 9.4 mV on VSS.
 The figures of each run are in runs/.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes only the dispatcher's tie rule (Phuket-GWD
+specification, Staging and dispatch), and keeps release 1.0's layout. The
+frozen RTL, benches and scripts stay as they are, so make still rebuilds
+release 1.0's database, and the change goes onto that routed database
+(``7_eco.odb``) as a functional ECO. Sign-off reads it through its own
+configuration (``signoff/gwd_rotate.toml``), with release 1.0's limits and
+a frozen table that allows only the added registers and the removed gates.
+
+The RTL and bench change stands as a patch in eco/, and ``make
+rotate-source`` applies it to a copy of the sources in build/rotate/src.
+The patched copy is synthesized with release 1.0's settings.
+
+The plan (``flow/eco_cone.py``, ``make rotate-plan``) compares the two
+syntheses. It simulates both under 32,768 random patterns, where a
+register of one name gets the same pattern in both netlists, and takes as
+changed every data input of a register, clock gate or macro whose values
+differ. In every other block of 512 patterns each bus draws a weight (a bit
+is one with probability 1/2, 1/8, 1/32, 7/8 or 31/32), so that carries and
+rare states get their turn. A register bus is taken whole as soon as one
+of its bits has changed, because a counter's top bits differ under few
+patterns. The fan-in cones of the changed inputs are copied from the new
+netlist, down to register outputs and input ports, and these leaves are
+matched to the layout's registers by register name. The plan also lists the
+gates of the released layout that only the replaced cones read, and these
+are removed. Random patterns can miss a change, so it is the equivalence
+proof of the routed netlist against the patched RTL (``make
+rotate-equiv-final``) that shows the plan complete. ``make rotate-plan``
+fails when the plan's list of added registers and removed gates differs
+from the committed one that sign-off reads.
+
+The layout step (``flow/eco_functional.tcl``, ``make rotate``) works on the
+released database as follows:
+
+1. The new cells and nets are created and the changed data inputs are moved
+   to the new cones. The gates of the plan are removed, after a check that
+   none of them drives a kept cell or a port.
+2. Each new cell starts at the mean place of what it connects to (the
+   driver of each input net and the loads of each output net), and the
+   places are relaxed over 100 passes across the whole cone.
+3. Every released cell is locked, and the new cells alone are legalised.
+4. Each new flop is connected to the clock net of the nearest register on
+   the same clock, so the clock tree is not rebuilt.
+5. The wires of every touched net are removed and rerouted.
+6. Setup is repaired on global routes with a 20 ps margin, and the layout
+   is routed and extracted.
+7. Setup and hold are repaired on the extracted wires, hold only at the
+   endpoints under the flow's own 10 ps margin. In both repairs the released
+   cells keep their masters, and nets that join released cells alone keep
+   their buffering, so only what the patch connects to is sized or
+   buffered. A first run held hold at release 1.0's 15 ps and buffered
+   released nets too, and it put a delay cell and a slew buffer on two
+   return inputs of core 4, which moved their model arcs by up to 64 ps for
+   0.2 ps of hold.
+8. The layout is routed again and filled. The step stops if a released
+   cell has moved or the outline, a macro or a pin has changed, and it
+   counts resized released cells, of which the sign-off goals allow none.
+
+The figures come from ``make rotate`` on the development build, started
+from release 1.0's routed database.
+
+====================================================  ======
+item                                                  count
+====================================================  ======
+registers and clock gates with changed data inputs    403
+changed data inputs                                   406
+new registers (``u_dispatch.tied[0]`` to ``[27]``)    28
+gates copied from the new synthesis                   2,129
+gates of the released layout removed                  1,455
+data inputs of released registers rewired             378
+cells added in all, with the repair                   2,847
+released cells resized or moved                       0
+router violations                                     0
+====================================================  ======
+
+Most of the changed inputs are not in the tie logic itself. The choice now
+reads the tie bits, so every register that reads the chosen core or
+``beat_take`` changes with it.
+
+==================================================================  =====
+registers                                                           count
+==================================================================  =====
+``u_dispatch.tied``, new                                            28
+``u_dispatch.batch_core``, ``beat_reg_core``, ``beat_reg_valid``    7
+``u_dispatch.credit`` and ``outstanding`` counters                  160
+beat clock gate ``u_dispatch.u_gate_beat``                          1
+staging queue entries and counts (``u_staging.g_queue``)            196
+staging queue clock gates                                           2
+``u_staging.beat_vertex``, ``beat_slot``, ``desc_valid``            9
+==================================================================  =====
+
+Timing in the ECO's own extraction, before and after:
+
+==================  ===========  ===============
+check               release 1.0  release 1.1 ECO
+==================  ===========  ===============
+setup at SS         +20.5 ps     +20.4 ps
+hold at FF          +16.6 ps     +13.9 ps
+==================  ===========  ===============
+
+The 28 new flops are plain flops, not scan flops, and they are on no scan
+chain, so scan test does not cover their fan-in. Putting them on a chain
+would mean restitching one, which moves released wires.

@@ -387,8 +387,9 @@ then do the following, in order:
    to 0,
 2. send one return beat with the answer bit (108) set, which needs no
    credit, within 64 cycles of the restart beat,
-3. grant its dispatch credits, the first at the earliest in the cycle after
-   the answer,
+3. grant its dispatch credits, the first at the earliest two cycles after
+   the answer (a pulse in the cycle right after it is not counted, see the
+   known deviation in the specification's Link restart),
 4. count the 8 return credits that the GWD then grants, one a cycle.
 
 The GWD ignores the core's credit pulses and return beats until the answer
@@ -474,6 +475,25 @@ on the GWD's instance. Note the following when the models are used.
 * The hand-off SDC times outputs without clock reconvergence credit against
   the reference register, so its output slacks read 6 to 41 ps below those
   of the block's own constraints.
+
+Release 1.1, the rotating tie-break applied as an ECO to release 1.0's
+routed database, hands over the same views. ``make handoff`` builds them
+into ``build/rotate/handoff`` beside release 1.0's, the LEF and timing
+models are committed in ``views/rotate/``, and ``make
+rotate-handoff-compare`` holds them against release 1.0's. The outline, the
+macro statements and every pin of the abstract, supply pins included, are
+unchanged, and the pin list is equal in all 2,365 pins (edge, order, layer,
+place and width). Only the obstructions differ, because the ECO's wiring in
+the upper third of the block covers 35 to 445 um2 more on each of M2 to M7.
+The chip routes nothing over the block, so its neighbours see no change,
+but the chip should read release 1.1's abstract. Of the 9,106 model arcs
+(4,553 at each corner), 311 move by more than 1 ps and 42 by more than 5 ps,
+38 of these on the return links of cores 4 and 5, whose input wires the
+router moved around the patch. The largest changes at SS are the setup arc
+of ``ret4_data[68]`` (+16.2 ps) and the hold arc of ``ret5_data[50]``
+(+14.3 ps), and at FF 7.6 ps. The clock tree paths move by at most 0.4 ps.
+These figures come from ``make rotate`` and ``make handoff`` on the
+development build (the run record of release 1.1 gives the commit).
 
 What the block needs from the chip
 ----------------------------------

@@ -144,6 +144,27 @@ beats of one batch go to one core, in vertex order, and the beats of
 different batches to one core go in batch order. A core may shade and return
 the vertices of its work in any order.
 
+Core choice
+~~~~~~~~~~~
+
+A core is eligible for a batch when it is enabled in ``core_mask``, its link
+is up and it holds at least one dispatch credit. The batch goes to the
+eligible core with the fewest outstanding vertices (vertices dispatched to
+it and not yet returned), with the counts as they stood in the cycle before
+the choice. Release 1.0 gives a tie to the lower core number. From release
+1.1 a tie goes to the first tied core after the core that took the previous
+batch, with core 0 following core 7, and the first tie after reset counts
+from core 7, so it goes to core 0 when core 0 is among the tied cores.
+
+For example, with cores 2, 5 and 6 eligible and idle and every other core
+busy or masked, a batch that follows one on core 5 goes to core 6 (release
+1.0: core 2), and a batch that follows one on core 6 goes to core 2.
+
+The outstanding counts are internal, so the core of a batch can be predicted
+at the ports only from a settled state, in which no beat, return beat or
+credit pulse is in flight. Ports, beats, credits, the order of beats on a
+link, throughput and latencies are unchanged from release 1.0.
+
 Return link
 -----------
 
@@ -207,6 +228,11 @@ credit across it.
    core sent before it handled the restart are therefore dropped.
 5. After the answer the GWD counts the core's credit pulses and grants its
    8 return credits, one pulse a cycle. The link is then up.
+
+In releases 1.0 and 1.1 the GWD does not count a credit pulse sent in the
+cycle right after the answer, which deviates from step 5 (Phuket-GWD
+specification, Link restart). A core that sends its first credit two or more
+cycles after the answer is not affected.
 
 An answer beat that arrives while the link is already up is ignored. A core
 that is reset alone, while the GWD keeps running, must be followed by a reset
@@ -297,6 +323,8 @@ a lookup hitting a slot written in that cycle    the hit is taken from the bypas
 tile_ready with tile_valid at 0                  nothing is transferred
 an empty core mask                               the previous mask stays
 every enabled core without credit                the batch waits; no beat is sent without a credit
+eligible cores tied at the fewest outstanding    from 1.1 the first after the previous batch's core (1.0: the
+                                                 lowest-numbered), see `Core choice`_
 a core disabled with batches in flight           those batches complete and their returns are taken
 credit pulse before the restart answer           ignored
 return beat before the restart answer            ignored, neither written nor credited

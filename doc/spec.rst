@@ -218,13 +218,43 @@ in two single-port 256x32 macros (see Formats). Writes from L3 have priority.
 Each macro is read on its own in any cycle in which it is not written, and
 the dispatch beat is assembled in flops from the two reads.
 
-The dispatcher takes closed batches in ring order. For each batch it chooses
-the enabled core with the fewest outstanding vertices (dispatched minus
-returned) that has a credit, with ties going to the lower core number, and
-sends all the batch's beats to that core in vertex order. The last beat
-carries ``batch_end``. Every beat spends one credit, and a beat waits until
-the chosen core has one. A beat is built next to the staging pair and leaves
-on one of two trunks, west for cores 0 to 3 and east for cores 4 to 7.
+The dispatcher takes closed batches in ring order. The first beat of a
+batch chooses its core, and the later beats follow it to that core in vertex
+order. The last beat carries ``batch_end``. Every beat spends one credit,
+and a beat waits until the chosen core has one. A beat is built next to the
+staging pair and leaves on one of two trunks, west for cores 0 to 3 and east
+for cores 4 to 7.
+
+A core is eligible when it is enabled in ``core_mask``, its link is up and
+it holds at least one credit. The batch goes to the eligible core with the
+fewest outstanding vertices (dispatched minus returned). The counts are
+compared as they stood in the previous cycle, which keeps the choice off the
+counters' adders, so a beat sent or a vertex returned in the cycle of the
+choice is not yet seen.
+
+Release 1.0 gives a tie to the lower core number. At light load every core
+is idle when a draw starts, so core 0 takes the first batch of nearly every
+draw and core 7 almost none. From release 1.1 a tie goes round the cores.
+Among the eligible cores with the fewest outstanding vertices, the batch
+goes to the first one after the core that took the previous batch, with
+core 0 following core 7. The previous batch's core resets to core 7, so the
+first tie after reset goes to core 0, or to the lowest-numbered tied core
+when core 0 is not among them. A core with fewer outstanding vertices than
+every other eligible core still takes the batch, wherever it stands in the
+rotation.
+
+As an example, take cores 2, 5 and 6 eligible with no outstanding vertex,
+and every other core busy or masked. If the previous batch went to core 5,
+the new batch goes to core 6 (release 1.0: core 2). If the previous batch
+went to core 6, the rotation passes cores 7, 0 and 1, none of them eligible,
+and the batch goes to core 2.
+
+For each pair of cores the dispatcher registers one bit that says whether
+the lower-numbered core has no more outstanding vertices than the other, and
+from release 1.1 a second bit that is set when the two counts are equal.
+Within a tied pair the core nearer after the previous batch's core
+(``batch_core``) wins. Release 1.1 is built as a functional ECO on release
+1.0's routed layout (Phuket-GWD floorplan, Release 1.1 ECO).
 
 Return and banks
 ----------------
@@ -518,12 +548,41 @@ time plus the link delays, so a restart beat never reaches a core that has
 already answered. Such a core would drop its work and grant its credits a
 second time.
 
-The answer is decoded from the return pin register and reaches the
-dispatcher through a station, as the credit pulses do. Both paths have the
-same number of registers, so a credit pulse sent in the cycle after the
-answer is counted, and a pulse sent before it is not. Once the answer is
-seen, ``link_up`` goes high and the return unit grants the port's 8 credits,
-one pulse a cycle.
+The answer is decoded from the return pin register, registered in the
+return unit (``answer``) and again at the dispatcher (``answer_station``),
+and sets the core's ``link_up`` register. From then on the dispatcher counts
+the core's credit pulses, and the return unit grants the port's 8 credits,
+one pulse a cycle. A credit pulse passes the pin register ``credit_pin`` and
+the station ``credit_station``, and the counter adds it only while
+``link_up`` is high.
+
+.. admonition:: Known deviation
+
+   The GWD does not count a dispatch credit pulse that the core sends in the
+   cycle right after the restart answer, although Phuket-GWD interface, Link
+   restart, has it counted. The answer passes one register more than that
+   pulse before it enables counting. With the answer sent in cycle 0 and the
+   pulse in cycle 1, the edges load these registers:
+
+   =====  ===========================  ============================
+   edge   answer                       credit pulse
+   =====  ===========================  ============================
+   1      return pin register
+   2      ``answer``                   ``credit_pin``
+   3      ``answer_station``           ``credit_station``
+   4      ``link_up``                  counter, with ``link_up`` 0
+   =====  ===========================  ============================
+
+   The pulse is therefore lost, and the GWD holds one credit fewer than the
+   core granted. Nothing overflows, because the GWD still never sends a
+   beat without a credit, but one beat buffer of the core stays unused, and
+   a core that grants a single credit, in that cycle, is never sent a batch.
+   A pulse sent two or more cycles after the answer is counted, so a core
+   that sends its first credit one cycle later is not affected. The
+   deviation stands in releases 1.0 and 1.1, and was found by the release
+   1.1 bench, which needs the GWD's exact credit count to predict each
+   batch's core. It is left for a later release, because release 1.1
+   changes nothing but the tie rule.
 
 Serial wrap
 -----------
@@ -650,6 +709,28 @@ every scan flop and every clock gate. No chain ends on the first stage of
 the reset synchronizer, because that flop samples an asynchronous pin and
 could pass a metastable value straight to a ``scan_out`` pin.
 
+``scan_en`` is a case constant in both modes (0 in func, 1 in shift), so
+neither mode times its tree. That stands only because ``scan_en`` never
+changes close to a clock edge. The tester must change it while ``gpu_clk``
+is stopped, or at least 1 ns after a rising edge of ``gpu_clk`` and at least
+3 ns before the next one, both when it rises before the first shift edge of
+a load and when it falls before the capture edge. The falling edge of a
+10 ns shift cycle meets both bounds. On the routed layout of release 1.0
+(commit 9f5f1d4, ``make signoff``) at SS, the tree reaches its slowest test
+enable 2,136 ps after the pin, with a worst slew of 292 ps at a load, so
+3 ns leaves about 0.8 ns for the slew and the setup time of the test
+enable. The 1 ns after an edge covers the clock insertion delay (at most
+380 ps), within which a test enable near the pin, reached after 117 ps,
+could otherwise change before its own clock edge arrives.
+
+The tree is too slow to switch within one functional cycle of 952 ps, so
+an at-speed capture cannot be launched by the last shift edge. A capture
+at 1.05 GHz must launch and capture on two functional edges after
+``scan_en`` has settled at 0. The table below is generated by
+``make report-scan-en`` from that layout with the SPEF of ``make handoff``.
+
+.. include:: scan_en.rst
+
 Verification
 ------------
 
@@ -668,10 +749,17 @@ figure                                    limit            run
 The workload run uses an indexed triangle-list mesh and gives the activity
 for the power analysis. The unit benches of the return path and the injector
 measure the two latencies at their own boundaries (6 and 5 cycles), and a
-unit bench with a narrow serial runs across a wrap. The
-Murphi window model checks the link restart, the credits and the batch free
-rule, and the Murphi reuse model checks the L0 to L3 pipeline with its
-bypass and stalls.
+unit bench with a narrow serial runs across a wrap. The Murphi window model
+checks the link restart, the credits and the batch free rule, and the Murphi
+reuse model checks the L0 to L3 pipeline with its bypass and stalls.
+
+From release 1.1 a rotate run checks the core of every batch against the
+rule of `Staging and dispatch`_, with each batch sent from a settled state,
+in which no beat, return beat or credit pulse is in flight. It covers ties
+at light load (96 draws of one batch, which must give every core 11 to 13
+of them), masked cores, a reset in mid-run, cores without credit and uneven
+loads. Its cores send their first credit two cycles after the restart
+answer (see `Link restart`_).
 
 Every bench run first checks that ``WINDOW_BATCHES`` is at least
 ``REUSE_BATCHES`` + 3 (model finding M2) and that the bench's own copies of
