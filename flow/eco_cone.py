@@ -422,7 +422,9 @@ def main():
             cell, pins = new.instances[name]
             data = {p: nets[n] for p, n in pins.items() if not new.is_clock_pin(name, p)}
             clock = [p for p in pins if new.is_clock_pin(name, p)][0]
-            out.write(f"  {{{tcl(name)} {cell} {clock} {{{' '.join(tcl(p) + ' ' + tcl(n) for p, n in sorted(data.items()))}}}"
+            # The database keeps the brackets of a register's name escaped, as its Verilog reader does
+            escaped = name.replace("[", "\\[").replace("]", "\\]")
+            out.write(f"  {{{tcl(escaped)} {cell} {clock} {{{' '.join(tcl(p) + ' ' + tcl(n) for p, n in sorted(data.items()))}}}"
                       f" {{{' '.join(tcl(peer) for peer in clock_peers[name])}}}}}\n")
         out.write("}\nset eco_rewired {\n")
         for owner, pin in changed:

@@ -325,9 +325,33 @@ proc repair { commands } {
       lappend held_nets $net
     }
   }
+  set new_before [dict create]
+  foreach inst [$::block getInsts] {
+    if { ![dict exists $::cells_before [$inst getName]] } {
+      dict set new_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+  }
   global_route -start_incremental
   uplevel #0 $commands
   legalise_new
+
+  # New cells that the repair added, resized or moved get their nets wired again
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $::cells_before $name] } {
+      continue
+    }
+    if { [dict exists $new_before $name]
+         && [dict get $new_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
   global_route -end_incremental
   foreach inst $held {
     $inst setDoNotTouch 0
