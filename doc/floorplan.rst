@@ -611,7 +611,7 @@ new registers (``u_dispatch.tied[0]`` to ``[27]``)    28
 gates copied from the new synthesis                   2,129
 gates of the released layout removed                  1,455
 data inputs of released registers rewired             378
-cells added in all, with the repair                   2,847
+cells added in all, with the repair                   2,851
 released cells resized or moved                       0
 router violations                                     0
 ====================================================  ======
@@ -638,7 +638,7 @@ Timing in the ECO's own extraction, before and after:
 check               release 1.0  release 1.1 ECO
 ==================  ===========  ===============
 setup at SS         +20.5 ps     +20.4 ps
-hold at FF          +16.6 ps     +13.9 ps
+hold at FF          +16.6 ps     +11.8 ps
 ==================  ===========  ===============
 
 The 28 new flops are plain flops, not scan flops, and they are on no scan

@@ -484,14 +484,15 @@ rotate-handoff-compare`` holds them against release 1.0's. The outline, the
 macro statements and every pin of the abstract, supply pins included, are
 unchanged, and the pin list is equal in all 2,365 pins (edge, order, layer,
 place and width). Only the obstructions differ, because the ECO's wiring in
-the upper third of the block covers 35 to 445 um2 more on each of M2 to M7.
+the upper third of the block covers between 35 and 400 um2 more on each of M2 to M7.
 The chip routes nothing over the block, so its neighbours see no change,
 but the chip should read release 1.1's abstract. Of the 9,106 model arcs
-(4,553 at each corner), 311 move by more than 1 ps and 42 by more than 5 ps,
-38 of these on the return links of cores 4 and 5, whose input wires the
-router moved around the patch. The largest changes at SS are the setup arc
-of ``ret4_data[68]`` (+16.2 ps) and the hold arc of ``ret5_data[50]``
-(+14.3 ps), and at FF 7.6 ps. The clock tree paths move by at most 0.4 ps.
+(4,553 at each corner), 335 move by more than 1 ps and 37 by more than 5 ps,
+31 of these on the return links of cores 4 and 5 and 4 on ``scan_out[5]``,
+whose chain ends on a pin register of core 5. The router moved the wires of
+those pin registers while it routed the patch. The largest changes at SS are the setup arc of
+``ret4_data[68]`` (+15.8 ps) and the clock-to-output of ``scan_out[5]``
+(+14.3 ps), and at FF the hold arc of ``ret5_data[50]`` (+7.4 ps).
 These figures come from ``make rotate`` and ``make handoff`` on the
 development build (the run record of release 1.1 gives the commit).
 

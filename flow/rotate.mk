@@ -98,6 +98,11 @@ rotate-picture: $(ROTATE_GDS)
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(abspath $(ROTATE_DEF)) PICTURE_NAME=rotate \
 	  PICTURE_DIR=$(abspath $(FLOW_PICTURES)) openroad -gui -exit -no_init -no_settings flow/picture.tcl \
 	  > $(FLOW_PICTURES)/picture_rotate.log 2>&1 || { tail -20 $(FLOW_PICTURES)/picture_rotate.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(abspath $(ROTATE_DEF)) PICTURE_NAME=rotate_cells \
+	  PICTURE_MARK='eco_*' PICTURE_DIR=$(abspath $(FLOW_PICTURES)) openroad -gui -exit -no_init -no_settings \
+	  flow/picture_eco.tcl > $(FLOW_PICTURES)/picture_rotate_cells.log 2>&1 \
+	  || { tail -20 $(FLOW_PICTURES)/picture_rotate_cells.log; exit 1; }
+	@grep 'picture_eco:' $(FLOW_PICTURES)/picture_rotate_cells.log
 	ls -l $(FLOW_PICTURES)/rotate*.png
 
 # The plan on small netlists: one register's cone changes and one register is added, which must
