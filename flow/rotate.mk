@@ -53,7 +53,7 @@ $(ROTATE_DESIGN): $(FLOW_WORK)/rotate-source.sum
 # list of removed gates and added registers must equal the committed one that sign-off reads.
 rotate-plan: $(ROTATE_PLAN)
 
-$(eval $(call flow-checksum,rotate-plan,flow/eco_cone.py $(SYNTH_NETLIST) $(ROTATE_SYNTH_NETLIST) $(ECO_NETLIST),$(ECO_GDS)))
+$(eval $(call flow-checksum,rotate-plan,flow/eco_cone.py $(SYNTH_NETLIST) $(ROTATE_SYNTH_NETLIST) $(ECO_NETLIST),$(SYNTH_NETLIST) $(ROTATE_SYNTH_NETLIST) $(ECO_GDS)))
 
 $(ROTATE_PLAN): $(FLOW_WORK)/rotate-plan.sum
 	@mkdir -p $(ROTATE_PLAN_DIR)
