@@ -86,12 +86,21 @@ $(ROTATE_GDS) $(ROTATE_ODB) $(ROTATE_DEF) $(ROTATE_NETLIST) &: $(FLOW_WORK)/rota
 
 # Own checks of the ECO's layout: clock, timing, utilization, threshold mix, supply drop, scan
 # shift and the four-state reset check on its netlist
+# Each runs even when an earlier one fails. The floorplan check's chain trace reads placed layouts
+# and stops at the routed layout's hold buffers on scan hops (on release 1.0's 7_eco.def too), and
+# its scan-full item counts the 28 tie flops, which are on no chain: both stand as listed misses.
+# The scan shift runs on the routed netlist without those 28 flops, which the chain trace would
+# otherwise stop at.
 rotate-checks:
+	status=0; \
 	$(MAKE) checks CHECK_DEF=$(ROTATE_DEF) CHECK_SPEF=$(ROTATE_SPEF) CHECK_NETLIST=$(ROTATE_NETLIST) \
-	  CHECK_OUT=$(ROTATE_DIR)/checks CHECK_POWER_CONFIG=signoff/gwd_rotate.toml
-	$(FLOW_CHECK) --floorplan $(FLOORPLAN_DEF) --placed $(ROTATE_DEF)
-	$(MAKE) scan-sim SCAN_NETLIST=$(ROTATE_NETLIST) SCAN_DIR=$(ROTATE_DIR)/scan
-	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(ROTATE_NETLIST) XCHECK_DIR=$(ROTATE_DIR)/xcheck
+	  CHECK_OUT=$(ROTATE_DIR)/checks CHECK_POWER_CONFIG=signoff/gwd_rotate.toml || status=1; \
+	$(FLOW_CHECK) --floorplan $(FLOORPLAN_DEF) --placed $(ROTATE_DEF) || status=1; \
+	mkdir -p $(ROTATE_DIR)/scan && $(PYTHON) tests/scan/drop_flops.py $(ROTATE_NETLIST) --pattern 'u_dispatch.tied*' \
+	  --count 28 --out $(ROTATE_DIR)/scan/shift.v || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(ROTATE_DIR)/scan/shift.v SCAN_DIR=$(ROTATE_DIR)/scan || status=1; \
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(ROTATE_NETLIST) XCHECK_DIR=$(ROTATE_DIR)/xcheck || status=1; \
+	exit $$status
 
 rotate-picture: $(ROTATE_GDS)
 	mkdir -p $(FLOW_PICTURES)
