@@ -15,3 +15,21 @@ gwd,setup_slack_ns,0.022644
 gwd,synth_cells,71649
 gwd,timed_endpoints,91770
 gwd,wire_length_um,1.18033e+06
+gwd_rotate,bench_cycles,5479
+gwd_rotate,bench_return_to_tiler_cycles,8
+gwd_rotate,bench_rotate_least_share,12
+gwd_rotate,bench_rotate_most_share,12
+gwd_rotate,bench_tiler_prims_per_cycle,0.927
+gwd_rotate,cell_area_um2,15513
+gwd_rotate,core_area_um2,53875.4
+gwd_rotate,die_area_um2,56438.6
+gwd_rotate,excepted_endpoints,4
+gwd_rotate,exceptions,4
+gwd_rotate,hold_slack_ns,0.0115
+gwd_rotate,max_delays_ns,0.476
+gwd_rotate,period_ns,0.952
+gwd_rotate,power_mw,152.107
+gwd_rotate,setup_slack_ns,0.023189
+gwd_rotate,synth_cells,72466
+gwd_rotate,timed_endpoints,91826
+gwd_rotate,wire_length_um,1.20034e+06
