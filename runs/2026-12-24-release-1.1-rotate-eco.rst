@@ -205,9 +205,11 @@ other number matches), since the chain trace stops at a flop on no chain:
    SCAN PASS
    XCHECK PASS
 
-``signoff run signoff/gwd_rotate.toml --release`` was not run: after the
-157 minutes of ``make signoff`` it would have needed about 75 more, which
-the session did not have.
+``signoff run signoff/gwd_rotate.toml -j 4 --release`` was started on the
+same clone after ``make signoff``. After 73 minutes, when the session
+ended, it had passed 26 checks (lock, rebuilt, frozen, equiv, rtl, slack,
+drc, bench and coverage among them), and mutants, goals and record were
+still running. It did not finish.
 
 Views
 -----
@@ -275,4 +277,5 @@ What failed or went unchecked
 - The floorplan check's scan-full, scan-chains and scan-balance items fail
   on the ECO's routed layout (listed above), and the scan shift of the ECO's
   netlist runs without the 28 tie flops.
-- ``signoff run --release`` on ``gwd_rotate`` was not run.
+- ``signoff run --release`` on ``gwd_rotate`` did not finish (mutants,
+  goals and record still running).
