@@ -206,10 +206,51 @@ other number matches), since the chain trace stops at a flop on no chain:
    XCHECK PASS
 
 ``signoff run signoff/gwd_rotate.toml -j 4 --release`` was started on the
-same clone after ``make signoff``. After 73 minutes, when the session
+same clone after ``make signoff``. After 73 minutes, when that session
 ended, it had passed 26 checks (lock, rebuilt, frozen, equiv, rtl, slack,
-drc, bench and coverage among them), and mutants, goals and record were
-still running. It did not finish.
+drc, bench and coverage among them), with mutants, goals and record still
+running, and it was stopped there. In the next session it ran again on the
+same clone and build, and passed in 70 minutes (4,205 s). That clone's
+checkout was not clean by then: ``--record`` had rewritten
+runs/signoff.csv, and tests/scan/drop_flops.py had been added by hand. The
+release run of record is therefore run D.
+
+Run D is ``make signoff`` on a clean clone of commit 392b820, the commit
+after the ECO checks' fix (dd8f7c6) and the documents, with the lock folder
+beside it, and then ``signoff run signoff/gwd_rotate.toml -j 4 --release``
+in the same clone. ``make signoff`` took 148 minutes and gave the same
+lines as run C: ``SIGNOFF PASS`` for both configurations, every own check of
+release 1.0's layout, and on the ECO's layout every own check but the
+three listed floorplan items, with the scan shift (``SCAN PASS``) and the
+reset check (``XCHECK PASS``) now run by ``make rotate-checks`` itself.
+make then exits with an error, on the listed floorplan items. Every figure
+of both sign-off runs equals run C's, save the bench's simulation seconds,
+and so do the DEFs of both layouts (SHA-256 of ``8_rotate.def``
+03494c12..., of ``7_eco.def`` 25f001c3...); ``--record`` left
+runs/signoff.csv unchanged, so the checkout stayed clean. The release
+step:
+
+::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 4 s
+   PASS  equiv        6 of 6 items passed, 274 s
+   PASS  frozen       6 of 6 items passed, 306 s
+   PASS  slack        36 of 36 items passed, 1393 s
+   PASS  drc          3 of 3 items passed, 4083 s
+   PASS  mutants      2 of 2 items passed, 4103 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS gwd_rotate: 31 passed; not applicable: antenna, levels, faults
+
+It took 69 minutes (4,118 s); the lines above are an excerpt of its output.
+
+The release counts the main bench alone for mutants, as at release 1.0's
+release: 29 of 30 and 19 of 20 caught, above the bars of 85% and 70%, with
+the same two survivors as release 1.0 (mutant 2, a bank's spare read in a
+stall cycle, and mutant 94, a queue entry written a step early), which the
+extra bench catches. The goals passed with the figures of run C, and the
+record check found all 20 recorded figures within 2%.
 
 Views
 -----
@@ -229,7 +270,7 @@ of ``ret4_data[68]`` at SS, and +7.4 ps on the hold arc of
 Release 1.0 and 1.1
 -------------------
 
-Sign-off's figures of run C; the own checks' figures are marked.
+Sign-off's figures of run C, which run D repeated; the own checks' figures are marked.
 
 =================================  =====================  =====================
 figure                             release 1.0            release 1.1
@@ -277,5 +318,6 @@ What failed or went unchecked
 - The floorplan check's scan-full, scan-chains and scan-balance items fail
   on the ECO's routed layout (listed above), and the scan shift of the ECO's
   netlist runs without the 28 tie flops.
-- ``signoff run --release`` on ``gwd_rotate`` did not finish (mutants,
-  goals and record still running).
+- ``make signoff`` exits with an error on the ECO layout's three listed
+  floorplan items, after both configurations' sign-off and every other own
+  check have run.
