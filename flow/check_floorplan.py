@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Hold a floorplan and placed DEF of gwd to the floorplan and scan targets."""
+"""Hold a floorplan and a placed or routed DEF of gwd to the floorplan and scan targets."""
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -17,16 +18,30 @@ MACRO_COUNT = 42
 M4_TRACK = 0.048
 SUPPLY_LAYER = "M9"
 SYNC_FIRST_STAGE = r"u_sync[./]stage1"
-PASS_THROUGH = re.compile(r"^(BUF|HB)")
+
+# Timing repair leaves hold buffers and inverter pairs on the scan hops of a routed layout, so
+# a chain is traced through every one-input buffer, hold buffer and inverter, whatever its polarity.
+CHAIN_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 
 class Report:
     def __init__(self):
         self.failed = False
+        self.items = []
+        self.layout = ""
 
-    def rule(self, name, ok, detail):
+    def rule(self, name, ok, detail, value="-", limit="-"):
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
         self.failed |= not ok
+        self.items.append((name, value, limit, "pass" if ok else "fail", f"{self.layout}{detail}"))
+
+    def write(self, path, check):
+        lines = []
+        for name, value, limit, status, detail in self.items:
+            fields = (f"{check}/{name}", value, limit, status, detail)
+            lines.append("\t".join(" ".join(str(field).split()) for field in fields))
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines + [f"end\t{len(lines)}"]) + "\n")
 
 
 def read_config(path):
@@ -164,13 +179,15 @@ def check_outline(report, design, config, sizes):
     ratio = width / height
     target = ratio_w / ratio_h
     report.rule("aspect", abs(ratio / target - 1) < 0.005,
-                f"die {width:.3f} x {height:.3f} um, ratio {ratio:.4f} against {target:.4f}")
+                f"die {width:.3f} x {height:.3f} um, ratio {ratio:.4f} against {target:.4f}",
+                value=f"{ratio:.4f}", limit=f"{target:.4f} +- 0.5 %")
 
     margin = float(config["GWD_CORE_MARGIN"])
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
     rows_inside = all(core[0] - 1e-6 <= x <= core[2] and core[1] - 1e-6 <= y <= core[3] for x, y in design["rows"])
     report.rule("core", bool(design["rows"]) and rows_inside,
-                f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, {len(design['rows'])} row pieces inside it")
+                f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, "
+                f"{len(design['rows'])} row pieces inside it", value=len(design["rows"]))
 
     area = 0.0
     missing = set()
@@ -184,7 +201,8 @@ def check_outline(report, design, config, sizes):
     target_util = float(config["GWD_UTILIZATION"])
     report.rule("utilization", not missing and abs(utilization - target_util) <= 1.0,
                 f"{utilization:.2f} % of the core (cells, taps and macros), target {target_util:.0f} +- 1"
-                + (f", no LEF size for {sorted(missing)[:3]}" if missing else ""))
+                + (f", no LEF size for {sorted(missing)[:3]}" if missing else ""),
+                value=f"{utilization:.2f} %", limit=f"{target_util:g} +- 1 %")
     return core
 
 
@@ -192,16 +210,19 @@ def check_macros(report, design, config, sizes, core):
     boxes = macro_boxes(design, sizes)
     groups, unknown = classify_macros(boxes)
     report.rule("macro-count", len(boxes) == MACRO_COUNT and not unknown,
-                f"{len(boxes)} macros, {MACRO_COUNT} expected" + (f", unplanned {unknown[:3]}" if unknown else ""))
+                f"{len(boxes)} macros, {MACRO_COUNT} expected" + (f", unplanned {unknown[:3]}" if unknown else ""),
+                value=len(boxes), limit=MACRO_COUNT)
     if not boxes or core is None:
         return boxes
 
     outside = [n for n, b in boxes.items() if b[1] < core[0] - 1e-6 or b[2] < core[1] - 1e-6
                or b[3] > core[2] + 1e-6 or b[4] > core[3] + 1e-6]
-    report.rule("macro-inside", not outside, f"{len(outside)} macros outside the core {outside[:3]}")
+    report.rule("macro-inside", not outside, f"{len(outside)} macros outside the core {outside[:3]}",
+                value=len(outside), limit=0)
 
     off_track = [n for n, b in boxes.items() if abs(b[2] / M4_TRACK - round(b[2] / M4_TRACK)) > 1e-3]
-    report.rule("macro-grid", not off_track, f"{len(off_track)} macros off the M4 pin tracks {off_track[:3]}")
+    report.rule("macro-grid", not off_track, f"{len(off_track)} macros off the M4 pin tracks {off_track[:3]}",
+                value=len(off_track), limit=0)
 
     names = sorted(boxes)
     overlaps = []
@@ -210,7 +231,8 @@ def check_macros(report, design, config, sizes, core):
             p, q = boxes[a], boxes[b]
             if p[1] < q[3] - 1e-6 and q[1] < p[3] - 1e-6 and p[2] < q[4] - 1e-6 and q[2] < p[4] - 1e-6:
                 overlaps.append((a, b))
-    report.rule("macro-overlap", not overlaps, f"{len(overlaps)} overlapping pairs {overlaps[:2]}")
+    report.rule("macro-overlap", not overlaps, f"{len(overlaps)} overlapping pairs {overlaps[:2]}",
+                value=len(overlaps), limit=0)
 
     halo = float(config["GWD_MACRO_HALO"])
     pairs = []
@@ -234,7 +256,8 @@ def check_macros(report, design, config, sizes, core):
             bad_pairs.append(f"{west_name} {w[5]} / {east_name} {e[5]}, channel {channel:.2f} um")
     report.rule("macro-pairs", not bad_pairs and not missing,
                 f"{len(pairs) - len(bad_pairs) - missing} of {len(pairs)} facing pairs MY west and R0 east "
-                f"across a channel, {missing} incomplete" + (f"; {bad_pairs[:2]}" if bad_pairs else ""))
+                f"across a channel, {missing} incomplete" + (f"; {bad_pairs[:2]}" if bad_pairs else ""),
+                value=len(bad_pairs) + missing, limit=0)
 
     centre = (core[0] + core[2]) / 2
     misplaced = []
@@ -248,7 +271,8 @@ def check_macros(report, design, config, sizes, core):
             misplaced.append(name)
     report.rule("macro-bands", not misplaced,
                 "tag and staging pairs on the north edge, attribute and queue pairs on the south edge, "
-                f"banks 0 to 3 west and 4 to 7 east; {len(misplaced)} misplaced {misplaced[:3]}")
+                f"banks 0 to 3 west and 4 to 7 east; {len(misplaced)} misplaced {misplaced[:3]}",
+                value=len(misplaced), limit=0)
 
     pos_boxes = [b for _n, b in groups["pos"].values()]
     if pos_boxes:
@@ -258,7 +282,8 @@ def check_macros(report, design, config, sizes, core):
         field_y1 = max(b[4] for b in pos_boxes)
         intruders = [n for n, b in boxes.items() if b[1] < spine_x1 and b[3] > spine_x0 and b[2] < field_y1 and b[4] > field_y0]
         report.rule("spine", spine_x1 - spine_x0 > 20.0 and not intruders,
-                    f"spine {spine_x0:.1f} to {spine_x1:.1f} um free of macros, {len(intruders)} inside")
+                    f"spine {spine_x0:.1f} to {spine_x1:.1f} um free of macros, {len(intruders)} inside",
+                    value=f"{spine_x1 - spine_x0:.1f} um", limit="> 20 um")
     return boxes
 
 
@@ -280,7 +305,8 @@ def check_keepouts(report, design, config, sizes, boxes):
                 inside.append(name)
                 break
     report.rule("keepout", not inside and not unplaced,
-                f"{len(inside)} cells inside a macro halo of {halo} um {inside[:3]}, {unplaced} unplaced")
+                f"{len(inside)} cells inside a macro halo of {halo} um {inside[:3]}, {unplaced} unplaced",
+                value=len(inside) + unplaced, limit=0)
 
 
 def check_pins(report, design, config, layers):
@@ -328,7 +354,8 @@ def check_pins(report, design, config, layers):
             where = f"{where}, in the centre third"
         if where != wanted:
             wrong.append(f"{name} {where}")
-    report.rule("pin-sides", not wrong, f"{len(pins) - len(wrong)} of {len(pins)} pins on their edge; {wrong[:4]}")
+    report.rule("pin-sides", not wrong, f"{len(pins) - len(wrong)} of {len(pins)} pins on their edge; {wrong[:4]}",
+                value=len(wrong), limit=0)
 
     misordered = []
     for edge, cores in (("west", range(4)), ("east", range(4, 8))):
@@ -348,15 +375,17 @@ def check_pins(report, design, config, layers):
                 misordered.append(f"core {upper} is not north of core {lower}")
     report.rule("pin-order", not misordered,
                 "cores north to south in core order, each core's return pins beside its dispatch pins"
-                + (f"; {misordered[:3]}" if misordered else ""))
+                + (f"; {misordered[:3]}" if misordered else ""), value=len(misordered), limit=0)
 
     top = config.get("MAX_ROUTING_LAYER", "M7")
     allowed = layers[: layers.index(top) + 1] if top in layers else []
     high = [n for n, p in pins.items() if p["layer"] not in allowed]
-    report.rule("pin-layers", bool(allowed) and not high, f"signal pins on {top} or below, {len(high)} above {high[:3]}")
+    report.rule("pin-layers", bool(allowed) and not high,
+                f"signal pins on {top} or below, {len(high)} above {high[:3]}", value=len(high), limit=0)
     low = [n for n, p in supplies.items() if p["layer"] != SUPPLY_LAYER]
     report.rule("supply-pins", bool(supplies) and not low,
-                f"{len(supplies)} supply pins on {SUPPLY_LAYER}" + (f", {low} elsewhere" if low else ""))
+                f"{len(supplies)} supply pins on {SUPPLY_LAYER}" + (f", {low} elsewhere" if low else ""),
+                value=len(low), limit=0)
 
 
 def check_routing_layers(report, design, config, layers):
@@ -368,7 +397,17 @@ def check_routing_layers(report, design, config, layers):
             if comp == "ROUTES" and any(layer not in allowed for layer in pin):
                 high.append(name)
     report.rule("routing-layers", top == "M7" and bool(allowed) and not high,
-                f"MAX_ROUTING_LAYER {top}, {len(high)} signal nets routed above it")
+                f"MAX_ROUTING_LAYER {top}, {len(high)} signal nets routed above it", value=len(high), limit=0)
+
+
+def chain_cell_output(master, pins_by_master):
+    """Output pin of a buffer or inverter with one input, else None."""
+    if not CHAIN_CELL.match(master):
+        return None
+    directions = pins_by_master.get(master, {})
+    inputs = [p for p, d in directions.items() if d == "INPUT"]
+    outputs = [p for p, d in directions.items() if d == "OUTPUT"]
+    return outputs[0] if len(inputs) == 1 and len(outputs) == 1 else None
 
 
 def check_scan(report, design, config, pins_by_master):
@@ -379,10 +418,15 @@ def check_scan(report, design, config, pins_by_master):
     nets = design["nets"]
     chains_wanted = int(config["GWD_SCAN_CHAINS"])
 
-    plain = [n for n, (m, _l) in components.items() if re.match(r"DFF|DHL|DLL", m)]
+    plain = sorted(n for n, (m, _l) in components.items() if re.match(r"DFF|DHL|DLL", m))
     scan_flops = {n for n, (m, _l) in components.items() if m.startswith("SDF")}
+    groups = defaultdict(int)
+    for name in plain:
+        groups[re.sub(r"\[\d+\]", "[*]", name.split("$")[0])] += 1
     report.rule("scan-full", not plain and bool(scan_flops),
-                f"{len(scan_flops)} scan flops, {len(plain)} registers without scan {plain[:3]}")
+                f"{len(scan_flops)} scan flops, {len(plain)} registers without scan"
+                + (f" ({', '.join(f'{n} {g}' for g, n in sorted(groups.items())[:4])})" if plain else ""),
+                value=len(plain), limit=0)
 
     net_of = {}
     loads = defaultdict(list)
@@ -397,22 +441,34 @@ def check_scan(report, design, config, pins_by_master):
             if direction == "INPUT":
                 loads[net].append((comp, pin))
 
-    def next_stage(net, seen):
-        """Scan inputs and the scan output reached from a net through buffers."""
+    def next_stage(net, seen, blocked):
+        """Scan inputs and the scan output reached from a net through buffers and inverters."""
         found = []
-        for comp, pin in loads[net]:
-            master = components[comp][0]
-            if comp in scan_flops and pin == "SI":
-                found.append(comp)
-            elif PASS_THROUGH.match(master) and comp not in seen:
-                seen.add(comp)
-                outputs = [p for p, d in pins_by_master.get(master, {}).items() if d == "OUTPUT"]
-                for out in outputs:
-                    if (comp, out) in net_of:
-                        found += next_stage(net_of[(comp, out)], seen)
         for comp, pin in nets.get(net, []):
-            if comp == "PIN" and pin.startswith("scan_out["):
-                found.append(pin)
+            if comp == "ROUTES":
+                continue
+            if comp == "PIN":
+                if pin.startswith("scan_out["):
+                    found.append(pin)
+                continue
+            master = components.get(comp, ("", None))[0]
+            direction = pins_by_master.get(master, {}).get(pin)
+            if direction is None:
+                blocked.append(f"{comp}/{pin} ({master or 'no component'}) has no LEF direction")
+                continue
+            if direction != "INPUT":
+                continue
+            if comp in scan_flops:
+                if pin == "SI":
+                    found.append(comp)
+                continue
+            output = chain_cell_output(master, pins_by_master)
+            if output is None:
+                blocked.append(f"{comp}/{pin} {master}")
+            elif comp not in seen:
+                seen.add(comp)
+                if (comp, output) in net_of:
+                    found += next_stage(net_of[(comp, output)], seen, blocked)
         return found
 
     lengths = []
@@ -425,9 +481,19 @@ def check_scan(report, design, config, pins_by_master):
             continue
         chain = []
         while True:
-            stages = next_stage(net, set())
-            if len(stages) != 1:
-                problems.append(f"chain {k} forks or stops after {len(chain)} flops ({stages[:2]})")
+            blocked = []
+            stages = next_stage(net, set(), blocked)
+            unknown = [b for b in blocked if "no LEF direction" in b]
+            where = chain[-1] if chain else f"scan_in[{k}]"
+            if unknown:
+                problems.append(f"chain {k} after {len(chain)} flops at {where}: {unknown[0]}")
+                break
+            if not stages:
+                problems.append(f"chain {k} stops after {len(chain)} flops at {where}, net {net} reaches no scan input"
+                                + (f" (other loads {', '.join(blocked[:2])})" if blocked else ""))
+                break
+            if len(stages) > 1:
+                problems.append(f"chain {k} forks after {len(chain)} flops at {where} into {', '.join(stages[:2])}")
                 break
             stage = stages[0]
             if stage.startswith("scan_out["):
@@ -449,20 +515,22 @@ def check_scan(report, design, config, pins_by_master):
     left_out = scan_flops - covered
     report.rule("scan-chains", len(lengths) == chains_wanted and not problems and not left_out,
                 f"{len(lengths)} chains traced, {len(covered)} flops on them, {len(left_out)} left out"
-                + (f"; {problems[:3]}" if problems else ""))
+                + (f"; {problems[:3]}" if problems else ""),
+                value=len(covered), limit=len(scan_flops))
     if lengths:
         spread = max(lengths) - min(lengths)
-        report.rule("scan-balance", min(lengths) > 0 and spread <= max(2, 0.01 * max(lengths)),
-                    f"chain lengths {min(lengths)} to {max(lengths)}")
+        bound = max(2, int(0.01 * max(lengths)))
+        report.rule("scan-balance", min(lengths) > 0 and spread <= bound,
+                    f"chain lengths {min(lengths)} to {max(lengths)}", value=spread, limit=f"<= {bound}")
     sync_ends = [p for p in problems if "synchronizer" in p]
     report.rule("scan-sync", bool(lengths) and not sync_ends, "no chain ends on a synchronizer's first stage"
-                + (f"; {sync_ends[0]}" if sync_ends else ""))
+                + (f"; {sync_ends[0]}" if sync_ends else ""), value=len(sync_ends), limit=0)
 
     enable_net = net_of.get(("PIN", "scan_en"))
     direct = len(loads.get(enable_net, [])) if enable_net else 0
     se_pins = sum(1 for (comp, pin) in net_of if pin == "SE" and comp in scan_flops)
     report.rule("scan-enable", enable_net is not None and 0 < direct <= 64,
-                f"scan_en drives {direct} loads directly, {se_pins} SE pins in all")
+                f"scan_en drives {direct} loads directly, {se_pins} SE pins in all", value=direct, limit="1 to 64")
 
 
 def main():
@@ -470,29 +538,42 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", required=True, help="LEF files, separated by spaces")
     parser.add_argument("--floorplan", required=True, help="DEF written after the floorplan")
-    parser.add_argument("--placed", required=True, help="DEF written after placement")
+    parser.add_argument("--placed", required=True, help="DEF written after placement or routing")
+    parser.add_argument("--results", help="result file of the items, for checks/verdict.py")
+    parser.add_argument("--check", help="check name that every item of the result file starts with")
     args = parser.parse_args()
+    if bool(args.results) != bool(args.check):
+        parser.error("--results and --check go together")
+
+    # An old result file must not stand in for a run that stopped.
+    if args.results and os.path.exists(args.results):
+        os.remove(args.results)
 
     report = Report()
     config = read_config(args.config)
     sizes, pins_by_master, layers = read_lefs(args.lef.split())
-    for key in ("GWD_UTILIZATION", "GWD_CORE_MARGIN", "GWD_MACRO_HALO", "GWD_SCAN_CHAINS", "MAX_ROUTING_LAYER"):
-        if key not in config:
-            report.rule("config", False, f"{args.config} does not set {key}")
-            return 1
+    missing = [key for key in ("GWD_UTILIZATION", "GWD_CORE_MARGIN", "GWD_MACRO_HALO", "GWD_SCAN_CHAINS",
+                               "MAX_ROUTING_LAYER") if key not in config]
+    if missing:
+        report.rule("config", False, f"{args.config} does not set {', '.join(missing)}")
+    else:
+        floorplan = read_def(args.floorplan)
+        print(f"floorplan {args.floorplan}")
+        report.layout = f"{os.path.basename(args.floorplan)}: "
+        core = check_outline(report, floorplan, config, sizes)
+        check_macros(report, floorplan, config, sizes, core)
+        check_pins(report, floorplan, config, layers)
 
-    floorplan = read_def(args.floorplan)
-    print(f"floorplan {args.floorplan}")
-    core = check_outline(report, floorplan, config, sizes)
-    check_macros(report, floorplan, config, sizes, core)
-    check_pins(report, floorplan, config, layers)
+        placed = read_def(args.placed)
+        print(f"placed {args.placed}")
+        report.layout = f"{os.path.basename(args.placed)}: "
+        boxes = check_macros(report, placed, config, sizes, core)
+        check_keepouts(report, placed, config, sizes, boxes)
+        check_routing_layers(report, placed, config, layers)
+        check_scan(report, placed, config, pins_by_master)
 
-    placed = read_def(args.placed)
-    print(f"placed {args.placed}")
-    boxes = check_macros(report, placed, config, sizes, core)
-    check_keepouts(report, placed, config, sizes, boxes)
-    check_routing_layers(report, placed, config, layers)
-    check_scan(report, placed, config, pins_by_master)
+    if args.results:
+        report.write(args.results, args.check)
     return 1 if report.failed else 0
 
 

@@ -95,3 +95,20 @@ check-floorplan-fails:
 	@for rule in $$(cat tests/cases/floorplan_bad/expected); do \
 	  grep -q "^FAIL $$rule" $(FLOW_WORK)/check_bad.log || { echo "missed rule $$rule"; cat $(FLOW_WORK)/check_bad.log; exit 1; }; done
 	@echo "check_floorplan rejects tests/cases/floorplan_bad as expected"
+	@case=tests/cases/floorplan_routed; \
+	routed_check() { $(FLOW_PYTHON) flow/check_floorplan.py --config $$case/config.mk --lef "$(FLOW_LEFS)" \
+	  --floorplan $$1 --placed $$1 > $$2 2>&1; }; \
+	routed_check $$case/routed.def $(FLOW_WORK)/check_routed.log; \
+	for rule in scan-full scan-chains scan-balance scan-enable; do \
+	  grep -q "^PASS $$rule" $(FLOW_WORK)/check_routed.log \
+	    || { echo "the routed case fails $$rule"; cat $(FLOW_WORK)/check_routed.log; exit 1; }; done; \
+	echo "check_floorplan traces both chains of $$case"; \
+	while read name pattern; do \
+	  sed -f $$case/$$name.sed $$case/routed.def > $(FLOW_WORK)/routed_$$name.def; \
+	  if cmp -s $$case/routed.def $(FLOW_WORK)/routed_$$name.def; then echo "$$name.sed changes nothing"; exit 1; fi; \
+	  routed_check $(FLOW_WORK)/routed_$$name.def $(FLOW_WORK)/check_routed_$$name.log; \
+	  grep "^FAIL scan-chains" $(FLOW_WORK)/check_routed_$$name.log | grep -qF "$$pattern" \
+	    || { echo "the $$name break is missed"; cat $(FLOW_WORK)/check_routed_$$name.log; exit 1; }; \
+	  echo "$$name: $$(grep '^FAIL scan-chains' $(FLOW_WORK)/check_routed_$$name.log | cut -c1-200)"; \
+	done < $$case/expected; \
+	echo "check_floorplan rejects every break of $$case"
