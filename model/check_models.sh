@@ -76,6 +76,8 @@ check window_two_cores
 # each rule taken out once
 variant window.m window_no_quiet 's/^  QUIET_AFTER_RESET: true;/  QUIET_AFTER_RESET: false;/'
 check window_no_quiet "dispatch credit beyond the core's buffers"
+variant window.m window_count_at_link_up 's/^  COUNT_AT_ANSWER_STATION: true;/  COUNT_AT_ANSWER_STATION: false;/'
+check window_count_at_link_up "dispatch credits do not add up to the core's buffers"
 variant window.m window_no_forget 's/^  FORGET_AT_EMPTY_BATCH: true;/  FORGET_AT_EMPTY_BATCH: false;/'
 check window_no_forget "tiler got the wrong vertex for a pointer"
 variant window.m window_free_early 's/^  FREE_DISTANCE: REUSE + 1;/  FREE_DISTANCE: REUSE;/'

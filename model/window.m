@@ -1,4 +1,4 @@
--- Reorder window of the GWD at the message level
+-- Reorder window of the GWD at the message level, with the link restart timed
 
 const
   WINDOW: 5;
@@ -18,6 +18,10 @@ const
   QUIET_AFTER_RESET: true;
   FORGET_AT_EMPTY_BATCH: true;
 
+  -- Release 1.2 opens the dispatch credit counter on answer_station as well
+  -- as on link_up. Releases 1.0 and 1.1 open it on link_up alone.
+  COUNT_AT_ANSWER_STATION: true;
+
 type
   batch_t: 0..WINDOW-1;
   slot_t: 0..WINDOW*VERTS-1;
@@ -27,8 +31,9 @@ type
   value_t: 0..2*MAX_RESETS+1;
   pointer_t: 0..2;
   draw_t: 0..1;
+  epoch_t: 0..MAX_RESETS;
 
-  kind_t: enum {DISP, RESTART, RCREDIT, RET, ANSWER, DCREDIT};
+  kind_t: enum {DISP, RESTART, RCREDIT, RET};
   msg_t: record
     kind: kind_t;
     slot: slot_t;
@@ -59,6 +64,17 @@ type
     expect: array [pointer_t] of value_t;
   end;
 
+  -- Answer and credit registers of one link, from the pins to link_up and
+  -- the counter. An answer carries the reset count of the restart beat that
+  -- it answers, which only the checks read.
+  path_t: record
+    answer_pin: epoch_t;
+    answer: epoch_t;
+    answer_station: epoch_t;
+    credit_pin: boolean;
+    credit_station: boolean;
+  end;
+
   gwd_state_t: enum {G_RESET, G_QUIET, G_RUN};
   link_state_t: enum {L_DOWN, L_WAIT, L_UP};
   core_state_t: enum {C_RESET, C_IDLE, C_UP};
@@ -74,6 +90,10 @@ type
     works: 0..CORE_WORK;
     work: array [0..CORE_WORK-1] of work_t;
     rcredits: 0..RETURN_FIFO;
+    epoch: epoch_t;
+    answer_out: boolean;
+    pulse_out: boolean;
+    pulses_due: 0..CORE_BUFFERS;
   end;
 
 var
@@ -107,7 +127,9 @@ var
 
   -- links
   link: array [core_t] of link_state_t;
+  link_epoch: array [core_t] of epoch_t;
   dispatch_credits: array [core_t] of 0..CORE_BUFFERS;
+  path: array [core_t] of path_t;
   to_core: array [core_t] of link_t;
   to_gwd: array [core_t] of link_t;
   core: array [core_t] of core_rec_t;
@@ -157,6 +179,122 @@ begin
     endif;
   endfor;
   return false;
+end;
+
+function count_of(l: link_t; k: kind_t): 0..LINK_DEPTH;
+var n: 0..LINK_DEPTH;
+begin
+  n := 0;
+  for i: 0..LINK_DEPTH-1 do
+    if i < l.count then
+      if l.msg[i].kind = k then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+procedure send_restart(c: core_t);
+var m: msg_t;
+begin
+  undefine m;
+  m.kind := RESTART;
+  m.value := resets;
+  push(to_core[c], m);
+end;
+
+-- answer and credit paths
+
+function answer_in_flight(c: core_t): boolean;
+begin
+  return core[c].answer_out
+    | !isundefined(path[c].answer_pin)
+    | !isundefined(path[c].answer)
+    | !isundefined(path[c].answer_station);
+end;
+
+function path_busy(c: core_t): boolean;
+begin
+  return answer_in_flight(c) | core[c].pulse_out | path[c].credit_pin | path[c].credit_station;
+end;
+
+-- the GWD has sent its restart beat and waits for the answer
+function taking_answer(c: core_t): boolean;
+begin
+  return gwd = G_RUN & link[c] = L_WAIT;
+end;
+
+function counting(c: core_t): boolean;
+begin
+  if link[c] = L_UP then
+    return true;
+  endif;
+  return COUNT_AT_ANSWER_STATION & !isundefined(path[c].answer_station) & taking_answer(c);
+end;
+
+procedure load_answer(var register: epoch_t; source: epoch_t);
+begin
+  if isundefined(source) then
+    undefine register;
+  else
+    register := source;
+  endif;
+end;
+
+procedure count_credit(c: core_t);
+begin
+  if dispatch_credits[c] = CORE_BUFFERS then
+    error "dispatch credit beyond the core's buffers";
+  endif;
+  dispatch_credits[c] := dispatch_credits[c] + 1;
+end;
+
+-- Once link_up is set, every pulse is counted until the next reset whatever
+-- its timing, so the model then counts a pulse as the core frees its buffer
+-- and times only the pulses sent before.
+procedure grant(c: core_t);
+begin
+  if link[c] = L_UP then
+    count_credit(c);
+  else
+    core[c].pulse_out := true;
+  endif;
+end;
+
+procedure clear_path(c: core_t);
+begin
+  undefine path[c];
+  path[c].credit_pin := false;
+  path[c].credit_station := false;
+end;
+
+-- Once the link is up in the reset that the core answered, every credit is
+-- in exactly one place: at the GWD, in a beat on its way, in the core's
+-- buffer, owed by the core or in a pulse on its way.
+function credits_add_up(c: core_t): boolean;
+var total: 0..CORE_BUFFERS * 4 + LINK_DEPTH + 4;
+begin
+  if link[c] != L_UP | core[c].state != C_UP then
+    return true;
+  endif;
+  if link_epoch[c] != resets | core[c].epoch != resets then
+    return true;
+  endif;
+  total := dispatch_credits[c] + count_of(to_core[c], DISP) + core[c].pulses_due;
+  if !isundefined(core[c].buffer.kind) then
+    total := total + 1;
+  endif;
+  if core[c].pulse_out then
+    total := total + 1;
+  endif;
+  if path[c].credit_pin then
+    total := total + 1;
+  endif;
+  if path[c].credit_station then
+    total := total + 1;
+  endif;
+  return total = CORE_BUFFERS;
 end;
 
 -- tiler checks
@@ -365,7 +503,9 @@ begin
   undefine previous_hi;
   for c: core_t do
     link[c] := L_DOWN;
+    undefine link_epoch[c];
     dispatch_credits[c] := 0;
+    clear_path(c);
   endfor;
   undefine tiler_serial;
   tiler_draw := 1;
@@ -378,6 +518,9 @@ begin
   core[c].state := C_RESET;
   core[c].works := 0;
   core[c].rcredits := 0;
+  core[c].answer_out := false;
+  core[c].pulse_out := false;
+  core[c].pulses_due := 0;
 end;
 
 startstate
@@ -431,7 +574,7 @@ end;
 rule "quiet period ends"
   gwd = G_QUIET
   & forall c: core_t do
-      !holds(to_core[c], RESTART) & !holds(to_gwd[c], ANSWER)
+      !holds(to_core[c], RESTART) & !answer_in_flight(c)
     endforall
 ==>
 begin
@@ -446,7 +589,7 @@ ruleset c: core_t do
     gwd = G_RUN & link[c] = L_DOWN
   ==>
   begin
-    send(to_core[c], RESTART);
+    send_restart(c);
     link[c] := L_WAIT;
   end;
 
@@ -454,13 +597,13 @@ ruleset c: core_t do
   -- runs out when the last beat reached a core in reset.
   rule "repeat restart beat"
     gwd = G_RUN & link[c] = L_WAIT
-    & !holds(to_core[c], RESTART) & !holds(to_gwd[c], ANSWER)
+    & !holds(to_core[c], RESTART) & !answer_in_flight(c)
   ==>
   begin
-    send(to_core[c], RESTART);
+    send_restart(c);
   end;
 
-  rule "gwd takes a message from the core"
+  rule "gwd takes a return beat"
     to_gwd[c].count > 0
   ==>
   var m: msg_t;
@@ -468,24 +611,51 @@ ruleset c: core_t do
     m := to_gwd[c].msg[0];
     pop(to_gwd[c]);
     if gwd = G_RUN & link[c] = L_UP then
-      switch m.kind
-        case RET:
-          write_beat(c, m);
-        case DCREDIT:
-          if dispatch_credits[c] = CORE_BUFFERS then
-            error "dispatch credit beyond the core's buffers";
-          endif;
-          dispatch_credits[c] := dispatch_credits[c] + 1;
-        case ANSWER:
-        else
-          error "unexpected message at the gwd";
-      endswitch;
-    elsif gwd = G_RUN & link[c] = L_WAIT & m.kind = ANSWER then
+      if m.kind = RET then
+        write_beat(c, m);
+      else
+        error "unexpected message at the gwd";
+      endif;
+    endif;
+  end;
+
+  -- One clock edge on the answer and credit paths of link c. The answer
+  -- passes the return pin register, answer and answer_station before it
+  -- sets link_up, and a pulse passes credit_pin and credit_station before
+  -- the counter. Nothing else in the model is timed, so each link keeps its
+  -- own clock, and an edge waits while the answer is driven behind return
+  -- beats that the core sent before it.
+  rule "clock edge on the link"
+    path_busy(c) & !(core[c].answer_out & to_gwd[c].count > 0)
+  ==>
+  begin
+    if path[c].credit_station & counting(c) then
+      count_credit(c);
+    endif;
+    if !isundefined(path[c].answer_station) & taking_answer(c) then
       link[c] := L_UP;
+      link_epoch[c] := path[c].answer_station;
       for i: 1..RETURN_FIFO do
         send(to_core[c], RCREDIT);
       endfor;
     endif;
+
+    -- The pin registers are held at 0 in reset. A pulse driven while no
+    -- answer is on its way is dropped at the pin. Any later answer is driven
+    -- at least a cycle after it, so neither rule would count it, and carrying
+    -- it on only multiplies the states.
+    if gwd != G_RESET then
+      path[c].credit_station := path[c].credit_pin;
+      path[c].credit_pin := core[c].pulse_out & (answer_in_flight(c) | link[c] = L_UP);
+      load_answer(path[c].answer_station, path[c].answer);
+      load_answer(path[c].answer, path[c].answer_pin);
+      undefine path[c].answer_pin;
+      if core[c].answer_out then
+        path[c].answer_pin := core[c].epoch;
+      endif;
+    endif;
+    core[c].pulse_out := false;
+    core[c].answer_out := false;
   end;
 
 end;
@@ -657,11 +827,11 @@ ruleset c: core_t do
     core[c].state := C_IDLE;
   end;
 
-  -- A restart is answered at once. The answer and the credit pulses that
-  -- follow it share one ordered link model, which stands for the equal
-  -- latency of the ret and disp_credit paths up to the credit counter.
+  -- A restart is answered at once, and the core owes its buffers as credit
+  -- pulses from the next cycle on. The core takes no other message in the
+  -- cycle of its answer.
   rule "core takes a message"
-    to_core[c].count > 0
+    to_core[c].count > 0 & !core[c].answer_out
   ==>
   var m: msg_t;
   begin
@@ -675,10 +845,9 @@ ruleset c: core_t do
       core[c].works := 0;
       core[c].rcredits := 0;
       core[c].state := C_UP;
-      send(to_gwd[c], ANSWER);
-      for i: 1..CORE_BUFFERS do
-        send(to_gwd[c], DCREDIT);
-      endfor;
+      core[c].epoch := m.value;
+      core[c].answer_out := true;
+      core[c].pulses_due := CORE_BUFFERS;
     elsif core[c].state = C_IDLE then
       -- no link yet, dropped
     else
@@ -726,7 +895,21 @@ ruleset c: core_t do
       core[c].works := core[c].works + 1;
     endif;
     undefine core[c].buffer;
-    send(to_gwd[c], DCREDIT);
+    if link[c] = L_UP then
+      count_credit(c);
+    else
+      core[c].pulses_due := core[c].pulses_due + 1;
+    endif;
+  end;
+
+  -- Any cycle after the answer may carry a pulse. A pulse driven before the
+  -- core takes a restart beat stays on the wire in that cycle.
+  rule "core drives a credit pulse"
+    core[c].state = C_UP & core[c].pulses_due > 0 & !core[c].pulse_out & !core[c].answer_out
+  ==>
+  begin
+    core[c].pulses_due := core[c].pulses_due - 1;
+    grant(c);
   end;
 
   ruleset w: 0..CORE_WORK-1 do
@@ -757,3 +940,8 @@ ruleset c: core_t do
   end;
 
 end;
+
+invariant "dispatch credits do not add up to the core's buffers"
+  forall c: core_t do
+    credits_add_up(c)
+  endforall;
