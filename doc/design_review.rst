@@ -215,6 +215,16 @@ to S5 come from a second review of the fixed plan.
        models' cut rule; run test=findings, which fails with
        the fix undone, also on a queue entry beyond the free distance
        (make findings-fails)
+   * - M7
+     - A dispatch credit pulse that a core sends in the cycle right after
+       its restart answer reaches the counter at the edge that sets
+       ``link_up`` and is dropped, so a core that grants a single credit in
+       that cycle is never sent a batch (releases 1.0 and 1.1).
+     - serious
+     - From release 1.2 the counter also opens on ``answer_station``.
+     - Murphi window model with the restart timed, which fails with the
+       counter of releases 1.0 and 1.1; run test=credit, which fails on
+       release 1.1's RTL (make credit-bench-fails)
    * - B1
      - A return write won its bank over an injection read. On the grid mesh
        every primitive needs about one read, so each lost read cost a cycle
@@ -249,7 +259,8 @@ to S5 come from a second review of the fixed plan.
      - sign-off ir, own check check-ir
 
 Rows M1 to M6 come from the model checks and the reference model, after
-the plan was fixed. Rows B1 and B2 come from the benches, and row P1 from
+the plan was fixed. Row M7 was found by the release 1.1 bench and then
+reproduced by the window model once it timed the link restart. Rows B1 and B2 come from the benches, and row P1 from
 the first full sign-off run.
 
 Two points were noted without being counted as faults. An empty core mask

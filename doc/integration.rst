@@ -387,10 +387,15 @@ then do the following, in order:
    to 0,
 2. send one return beat with the answer bit (108) set, which needs no
    credit, within 64 cycles of the restart beat,
-3. grant its dispatch credits, the first at the earliest two cycles after
-   the answer (a pulse in the cycle right after it is not counted, see the
-   known deviation in the specification's Link restart),
+3. grant its dispatch credits, the first at the earliest in the cycle
+   after the answer,
 4. count the 8 return credits that the GWD then grants, one a cycle.
+
+Releases 1.0 and 1.1 drop a dispatch credit pulse sent in the cycle right
+after the answer, so a core that works with one of them must send its first
+credit two or more cycles after the answer. From release 1.2 that pulse is
+counted and the rule no longer applies (Phuket-GWD specification, Link
+restart).
 
 The GWD ignores the core's credit pulses and return beats until the answer
 arrives, so anything that the core sent before it handled the restart is

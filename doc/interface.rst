@@ -229,10 +229,10 @@ credit across it.
 5. After the answer the GWD counts the core's credit pulses and grants its
    8 return credits, one pulse a cycle. The link is then up.
 
-In releases 1.0 and 1.1 the GWD does not count a credit pulse sent in the
-cycle right after the answer, which deviates from step 5 (Phuket-GWD
-specification, Link restart). A core that sends its first credit two or more
-cycles after the answer is not affected.
+Release 1.2 counts every credit pulse from the cycle right after the answer
+on, as step 5 says. Releases 1.0 and 1.1 drop a pulse sent in that cycle
+and count from the second cycle after the answer (Phuket-GWD
+specification, Link restart).
 
 An answer beat that arrives while the link is already up is ignored. A core
 that is reset alone, while the GWD keeps running, must be followed by a reset

@@ -10,17 +10,23 @@ runs each model once with one of its rules taken out, and that run must stop
 on the error the rule prevents. Any other error, a time-out or a missing tool
 fails the script.
 
-=============================  ======================  ==========  ======
-run                            result                  states      time
-=============================  ======================  ==========  ======
-window                         no error                6,309,523   13 s
-window, two cores              no error                13,599,950  57 s
-reuse                          no error                102,796     76 s
-=============================  ======================  ==========  ======
+====================================  =========================================================  ==========  ======
+run                                   result                                                     states      time
+====================================  =========================================================  ==========  ======
+window                                no error                                                   5,611,907   18 s
+window, two cores                     no error                                                   17,100,917  137 s
+reuse                                 no error                                                   102,796     78 s
+window, counter on ``link_up`` alone  ``dispatch credits do not add up to the core's buffers``    70          0 s
+====================================  =========================================================  ==========  ======
 
-The times were taken with four threads. Both models are far from the sizes
-of the block, so what they show is that no small case breaks the rules. They
-do not show the latencies or the rates.
+The figures come from one run of ``model/check_models.sh`` with four threads
+on 2026-12-25, with the model files of commit b6a3075, on a machine shared with
+other jobs. The last row is the counter of releases 1.0 and 1.1. Before the
+restart was timed, the same script gave 6,309,523 states in 15 s for the
+window model on commit 740fffa.
+
+Both models are far from the sizes of the block, so what they show is that
+no small case breaks the rules. They do not show the latencies or the rates.
 
 Window model
 ------------
@@ -31,8 +37,30 @@ dispatcher, retire and free, the injector with its reuse of the previous
 primitive's fetched slots, and one core per link with its dispatch buffer
 and its work. Every message is a Murphi rule: allocate, hit, dispatch beat,
 return beats 0 and 1 in any order between vertices, ready, release, retire,
-free, reset, restart beat, restart answer and the credit pulses of both
-links. A message that its receiver does not expect in its state is an error.
+free, reset, restart beat and the return credit pulses. A message that its
+receiver does not expect in its state is an error.
+
+The restart answer and the dispatch credit pulses are timed, because the
+first credit after the answer depends on the cycle in which it is sent. A
+clock edge of each link moves the answer from the return pin register
+through ``answer`` and ``answer_station`` into ``link_up``, and a pulse
+through ``credit_pin`` and ``credit_station`` into the counter, as in
+Phuket-GWD specification, Link restart. The core drives its answer in the
+cycle in which it takes the restart beat, and a pulse in any later cycle. A
+pulse that it drove before it took the beat stays on the wire in the
+answer's cycle. ``COUNT_AT_ANSWER_STATION`` chooses the counter of release
+1.2, which also opens on ``answer_station``, or, set to false, that of
+releases 1.0 and 1.1, which opens on ``link_up`` alone.
+
+Only the restart is timed, and the rest of the model keeps its order of
+messages. An edge fires only while an answer or a pulse is on its way, and
+each link has its own edges, because nothing but the counter compares the
+two paths. Once ``link_up`` is set, every pulse is counted until the next
+reset, so the model then counts a pulse as the core frees its buffer. A
+pulse driven while no answer is on its way is dropped at the pin, because
+any later answer is driven at least a cycle after it. With every pulse
+carried through the registers, the two-core run did not finish within
+300 s.
 
 It runs with a window of 5 batches, ``REUSE_BATCHES`` = 2 (so a free
 distance of 3), 2 slots a batch, primitive limit 1, one core with one
@@ -54,14 +82,19 @@ The model checks:
   ``draw_end``, and no word of a draw follows its ``draw_end``;
 - credits: a core never gets a dispatch beat without a free buffer, the GWD
   never counts more dispatch credits than the core has buffers, and a core
-  never holds more return credits than the GWD has buffers;
+  never holds more return credits than the GWD has buffers. Once the link
+  is up in the reset that the core answered, the GWD's dispatch credits, the
+  beats and pulses on their way, a full core buffer and the credits that the
+  core still owes add up to its buffers, so a lost credit is an error and
+  not only a deadlock;
 - deadlock: every state has a move that changes it (rumur's default check).
 
 The model leaves out the bank arbitration, the port FIFO depth beyond one
 beat, the fetch window of eight primitives and the read-ahead head check, the
 staging macros, the least-loaded choice, the enabled-core mask and all
-timing. Draws are strips, which reach furthest back. Hits are only taken
-from the batch ``REUSE_BATCHES`` - 1 behind the open batch. After a reset,
+timing but that of the link restart. Draws are strips, which reach furthest
+back. Hits are only taken from the batch ``REUSE_BATCHES`` - 1 behind the
+open batch. After a reset,
 lookups wait until every link is up, because before that they touch nothing
 that a link message reads.
 
@@ -137,10 +170,11 @@ them in a form that a model found wrong.
 - The GWD sends its first restart beat after the tag sweep that follows
   reset, and drops every answer, beat and credit pulse from a core until that
   beat's answer arrives.
-- The answer path from ``ret<c>_data`` and the path from ``disp<c>_credit``
-  reach the credit counter with the same latency, so the counter sees every
-  pulse that the core sent before the answer as dropped and every pulse after
-  it as counted.
+- The counter counts every dispatch credit pulse that the core sends from
+  the cycle right after its answer on, and none before. The answer passes one
+  register more than a pulse on its way, so from release 1.2 the counter
+  also opens on ``answer_station``. Releases 1.0 and 1.1 wrongly open it on
+  ``link_up`` alone (Phuket-GWD specification, Link restart).
 - The injector forgets the previous primitive's fetched slots whenever it
   passes a batch with no primitive, and ``WINDOW_BATCHES`` must be at least
   ``REUSE_BATCHES`` + 3.
@@ -227,6 +261,23 @@ as the drain starts, each at most one serial a lane plus ``REUSE_BATCHES`` at
 a draw end. For the block that is 4 groups of at most 4 + 8 serials, 48, well
 within the margin of 256.
 
+**First credit after the answer (M7).** With the counter of releases 1.0 and 1.1
+the window model stops on ``dispatch credits do not add up to the core's
+buffers``. The GWD leaves reset, its quiet period ends and it sends the
+restart beat. The core, with one buffer, leaves reset, takes the beat and
+drives its answer in cycle 0, and its one credit pulse in cycle 1. Edge 1
+loads the answer into the return pin register. Edge 2 loads it into
+``answer`` and the pulse into ``credit_pin``, and edge 3 loads
+``answer_station`` and ``credit_station``. Edge 4 sets ``link_up`` while the
+counter, still closed, drops the pulse. The link is now up with no credit at
+the GWD, no beat on its way and the core's buffer free, which adds up to 0
+of 1. The release 1.1 bench had found it first, and the model missed it
+until its restart was timed. Bench test: a core that grants one credit in
+the cycle right after its answer must be sent a batch, and once the links
+have settled, with the first credit sent one, two and three cycles after the
+answer, the GWD must hold every credit that the core granted. A pulse sent
+in the answer's own cycle must still be dropped.
+
 **Vertex cut before a new vertex (M6).** The specification places the vertex cut
 before a new vertex that would exceed ``vertex_limit``. In a fan that lets
 three cuts fall between the centre's lookup in lane 0 and lane 3: a centre
@@ -242,7 +293,9 @@ Bench coverage
 ~~~~~~~~~~~~~~
 
 The findings run of the bench (``+test=findings``) repeats M1 and M3 to M6,
-and every run checks M2 at its start. ``make findings-fails`` runs the
+and every run checks M2 at its start. M7 is the credit run's case
+(``+test=credit``, from release 1.2's bench), which ``make
+credit-bench-fails`` runs on the RTL of releases 1.1 and 1.2. ``make findings-fails`` runs the
 findings run in the simulator on the RTL and on a copy for each finding
 with its fix undone. Every copy must fail with the
 bench error that its patch names, so a copy that fails for another reason

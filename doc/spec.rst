@@ -550,39 +550,51 @@ second time.
 
 The answer is decoded from the return pin register, registered in the
 return unit (``answer``) and again at the dispatcher (``answer_station``),
-and sets the core's ``link_up`` register. From then on the dispatcher counts
-the core's credit pulses, and the return unit grants the port's 8 credits,
-one pulse a cycle. A credit pulse passes the pin register ``credit_pin`` and
-the station ``credit_station``, and the counter adds it only while
-``link_up`` is high.
+and sets the core's ``link_up`` register. From then on the return unit
+grants the port's 8 credits, one pulse a cycle. A credit pulse passes the
+pin register ``credit_pin`` and the station ``credit_station`` before the
+counter. The answer therefore takes one register more than a pulse sent in
+the same cycle. The counter adds a pulse while ``link_up`` or
+``answer_station`` is high. Like ``link_up``, ``answer_station`` only opens
+the counter once answers are taken at all, after the first restart beat
+(model finding M1). Every pulse that the core sends from the cycle right
+after its answer on is counted, and every pulse up to and including the
+answer's cycle is dropped.
 
-.. admonition:: Known deviation
+The table follows one restart with the answer sent in cycle 0 and a pulse
+in each of cycles 0 to 3. Pulse n is the one sent in cycle n, and edge n
+ends cycle n - 1. The counter column names the pulse that reaches the
+counter at that edge, which is added or dropped by ``link_up`` and
+``answer_station`` as they stood before the edge.
 
-   The GWD does not count a dispatch credit pulse that the core sends in the
-   cycle right after the restart answer, although Phuket-GWD interface, Link
-   restart, has it counted. The answer passes one register more than that
-   pulse before it enables counting. With the answer sent in cycle 0 and the
-   pulse in cycle 1, the edges load these registers:
+=====  ======================  ==============  ==================  =======  ===========  =======
+edge   answer                  ``credit_pin``  ``credit_station``  counter  1.0 and 1.1  1.2
+=====  ======================  ==============  ==================  =======  ===========  =======
+1      return pin register     pulse 0
+2      ``answer``              pulse 1         pulse 0
+3      ``answer_station``      pulse 2         pulse 1             pulse 0  dropped      dropped
+4      ``link_up``             pulse 3         pulse 2             pulse 1  dropped      counted
+5                                              pulse 3             pulse 2  counted      counted
+6                                                                  pulse 3  counted      counted
+=====  ======================  ==============  ==================  =======  ===========  =======
 
-   =====  ===========================  ============================
-   edge   answer                       credit pulse
-   =====  ===========================  ============================
-   1      return pin register
-   2      ``answer``                   ``credit_pin``
-   3      ``answer_station``           ``credit_station``
-   4      ``link_up``                  counter, with ``link_up`` 0
-   =====  ===========================  ============================
+Releases 1.0 and 1.1 open the counter on ``link_up`` alone. Pulse 1 reaches
+the counter at the edge that sets ``link_up`` and is dropped, although
+Phuket-GWD interface, Link restart, counts it. The GWD then holds one credit
+fewer than the core granted. Nothing overflows, because the GWD still never
+sends a beat without a credit, but one beat buffer of the core stays unused,
+and a core that grants a single credit, in that cycle, is never sent a
+batch. A core that sends its first credit two or more cycles after the
+answer is not affected. The release 1.1 bench found the loss, because it
+needs the GWD's exact credit count to predict each batch's core.
 
-   The pulse is therefore lost, and the GWD holds one credit fewer than the
-   core granted. Nothing overflows, because the GWD still never sends a
-   beat without a credit, but one beat buffer of the core stays unused, and
-   a core that grants a single credit, in that cycle, is never sent a batch.
-   A pulse sent two or more cycles after the answer is counted, so a core
-   that sends its first credit one cycle later is not affected. The
-   deviation stands in releases 1.0 and 1.1, and was found by the release
-   1.1 bench, which needs the GWD's exact credit count to predict each
-   batch's core. It is left for a later release, because release 1.1
-   changes nothing but the tie rule.
+Release 1.2 also opens the counter on ``answer_station``, which is high in
+exactly the cycle before ``link_up`` rises, so pulse 1 is counted at edge 4.
+Pulse 0 still reaches the counter one edge earlier and is dropped, as is
+every pulse before it. Nothing else at the ports changes. Release 1.2 is a
+functional ECO on release 1.1's routed layout. The window model times the
+answer and the pulses along these registers, and it fails with the counter
+of releases 1.0 and 1.1 (Phuket-GWD models, Window model).
 
 Serial wrap
 -----------
@@ -750,16 +762,29 @@ The workload run uses an indexed triangle-list mesh and gives the activity
 for the power analysis. The unit benches of the return path and the injector
 measure the two latencies at their own boundaries (6 and 5 cycles), and a
 unit bench with a narrow serial runs across a wrap. The Murphi window model
-checks the link restart, the credits and the batch free rule, and the Murphi
-reuse model checks the L0 to L3 pipeline with its bypass and stalls.
+checks the link restart down to the cycle of the first credit pulse, the
+credits and the batch free rule, and the Murphi reuse model checks the L0 to
+L3 pipeline with its bypass and stalls.
 
 From release 1.1 a rotate run checks the core of every batch against the
 rule of `Staging and dispatch`_, with each batch sent from a settled state,
 in which no beat, return beat or credit pulse is in flight. It covers ties
 at light load (96 draws of one batch, which must give every core 11 to 13
 of them), masked cores, a reset in mid-run, cores without credit and uneven
-loads. Its cores send their first credit two cycles after the restart
-answer (see `Link restart`_).
+loads. In release 1.1's bench its cores send their first credit two cycles
+after the restart answer, which releases 1.0 and 1.1 need (see `Link
+restart`_). Release 1.2's bench sends it in the cycle right after the answer.
+
+From release 1.2 a credit run checks the first credits of a restart. Cores
+send their first pulse in the answer's own cycle (dropped) and in each of
+the three cycles after it (counted), and the bench holds the GWD's use of
+credits to its own count. A core that grants a single credit in the cycle
+right after the answer must receive all 12 batches sent while it is the
+only enabled core. The run also covers a restart beat repeated until a core
+out of reset answers, and resets of the GWD alone in mid-traffic, at each
+edge from the one that samples the answer to the one that counts the pulse
+after it. On release 1.1's RTL the run fails, and the single-credit core
+gets no batch.
 
 Every bench run first checks that ``WINDOW_BATCHES`` is at least
 ``REUSE_BATCHES`` + 3 (model finding M2) and that the bench's own copies of
