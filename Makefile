@@ -10,9 +10,11 @@
 # make reports         bus plan, pin list and worst paths of the routed layout
 # make handoff         hand-off views of the routed block: GDS, LEF, Liberty, netlists, SPEF and SDC
 # make rotate          release 1.1: the rotating tie-break as a functional ECO on release 1.0's
-#                      routed database (flow/rotate.mk)
-# make signoff         from a clean checkout to GDS and the views of both releases, sign-off in full
-#                      and the own checks of each, outside CI
+#                      routed database (flow/release.mk)
+# make credit          release 1.2: the credit pulse after the restart answer counted and the tie
+#                      flops on the scan chains, an ECO on release 1.1's routed database
+# make signoff         from a clean checkout to GDS and the views of the three releases, sign-off in
+#                      full and the own checks of each, outside CI
 
 SHELL := /bin/bash
 ROOT := $(CURDIR)
@@ -29,15 +31,15 @@ SIGNOFF_JOBS ?= 4
 -include flow/handoff.mk
 -include checks/checks.mk
 -include flow/reports.mk
--include flow/rotate.mk
--include flow/rotate_handoff.mk
--include tools/rotate.mk
+-include flow/release.mk
+-include flow/release_handoff.mk
+-include tools/release.mk
 
-.PHONY: test test-rotate test-model test-bench test-units model lock early signoff signoff-layout
+.PHONY: test test-rotate test-credit test-model test-bench test-units model lock early signoff signoff-layout base-checks
 
 # project test command
 test: test-model test-bench test-units findings-fails check-floorplan-fails handoff-fails reports-fails \
-  test-rotate rotate-plan-fails rotate-bench-fails
+  test-rotate rotate-plan-fails rotate-bench-fails test-credit credit-bench-fails
 
 test-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
@@ -45,6 +47,10 @@ test-bench:
 # release 1.1's bench and mutants on the patched copy
 test-rotate: rotate-source
 	signoff run signoff/gwd_rotate.toml -j $(SIGNOFF_JOBS) --only design,bench,coverage,mutants --out $(BUILD)/signoff/test-rotate
+
+# release 1.2's bench and mutants on its patched copy
+test-credit: credit-source
+	signoff run signoff/gwd_credit.toml -j $(SIGNOFF_JOBS) --only design,bench,coverage,mutants --out $(BUILD)/signoff/test-credit
 
 test-model:
 	$(PYTHON) -m pytest -q model
@@ -69,16 +75,33 @@ signoff-layout:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only placement,macros,grid,routing \
 	  --out $(BUILD)/signoff/layout
 
-# From a clean checkout: synthesis, the flow to GDS, the hand-off views, sign-off in full and
-# the own checks
-# The own checks run even when sign-off fails, and the target fails if either does.
-# Release 1.0 first, then release 1.1's ECO on its database; each configuration runs and each
-# layout's own checks run even when an earlier one fails.
+# Own checks of release 1.0's routed layout, each judged against signoff/pending
+base-checks:
+	status=0; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) floorplan-verdict || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/flow/results/asap7/gwd/base/7_eco.v || status=1; \
+	exit $$status
+
+# From a clean checkout: synthesis, the flow to GDS, the ECOs of releases 1.1 and 1.2 on it, the
+# hand-off views, sign-off in full and the own checks of every release
+# The three configurations run side by side, each with its log in build/signoff. Every own check
+# runs even when sign-off or an earlier check fails, and the target fails if any does.
 signoff:
 	$(MAKE) synth equiv final equiv-final handoff
-	$(MAKE) rotate-equiv rotate-equiv-final
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/full || status=$$?; \
-	  $(MAKE) checks scan-sim xcheck-netlist XCHECK_NETLIST=$(BUILD)/flow/results/asap7/gwd/base/7_eco.v \
-	  || status=1; \
-	  signoff run signoff/gwd_rotate.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/rotate || status=$$?; \
-	  $(MAKE) rotate-checks || status=1; exit $$status
+	$(MAKE) rotate-equiv rotate-equiv-final credit-equiv credit-equiv-final
+	mkdir -p $(BUILD)/signoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/full \
+	  > $(BUILD)/signoff/full.log 2>&1 & base=$$!; \
+	signoff run signoff/gwd_rotate.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/rotate \
+	  > $(BUILD)/signoff/rotate.log 2>&1 & rotate=$$!; \
+	signoff run signoff/gwd_credit.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/credit \
+	  > $(BUILD)/signoff/credit.log 2>&1 & credit=$$!; \
+	$(MAKE) base-checks || status=1; \
+	$(MAKE) rotate-checks || status=1; \
+	$(MAKE) credit-checks || status=1; \
+	for job in $$base $$rotate $$credit; do wait $$job || status=1; done; \
+	for log in full rotate credit; do echo "== sign-off $$log"; tail -n 3 $(BUILD)/signoff/$$log.log; done; \
+	exit $$status

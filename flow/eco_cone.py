@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import fnmatch
 import gzip
 import hashlib
 import json
@@ -300,6 +301,7 @@ def main():
     parser.add_argument("--tcl", required=True, help="edit plan for the layout tool")
     parser.add_argument("--report", required=True, help="summary in JSON")
     parser.add_argument("--toml", help="frozen exceptions for sign-off")
+    parser.add_argument("--scan-flops", help="released registers, as a glob, that the ECO swaps for scan flops")
     args = parser.parse_args()
 
     cells = read_lef(args.lef)
@@ -333,6 +335,13 @@ def main():
     missing = sorted(base(name) for name in old.instances if old.is_state(name) and base(name) not in placed)
     if missing:
         raise SystemExit(f"eco_cone: registers of the released netlist are not in the layout: {missing[:5]}")
+
+    scan_flops = []
+    if args.scan_flops:
+        scan_flops = sorted(name for name in layout.instances if layout.is_state(name)
+                            and fnmatch.fnmatchcase(name, args.scan_flops) and not layout.instances[name][0].startswith("SDF"))
+        if not scan_flops:
+            raise SystemExit(f"eco_cone: no plain register of the layout matches {args.scan_flops}")
 
     gates, leaves = cone(new, [new_roots[key] for key in changed])
     for name in added_state:
@@ -445,6 +454,7 @@ def main():
         "cone_kinds": dict(kinds.most_common()),
         "removed_gates": len(removed),
         "rewired_pins": len([1 for owner, _ in changed if owner in placed]),
+        "scan_flops": len(scan_flops),
     }
     json.dump(summary, open(args.report, "w"), indent=1)
     if args.toml:
@@ -454,6 +464,11 @@ def main():
             out.write("# cones read, which the ECO removes.\n[frozen]\nexcept = [\n")
             for name in added_state + sorted(removed):
                 out.write(f"  {json.dumps(name)},\n")
+            if scan_flops:
+                out.write("  # Released registers that become scan flops: a larger cell, legalised in place, on a scan\n")
+                out.write("  # hop and a clock leaf of their own\n")
+                for name in scan_flops:
+                    out.write(f"  {json.dumps(name)},\n")
             out.write("]\n")
     print(f"eco_cone: {len(changed)} inputs of {len({o for o, _ in changed})} registers changed, "
           f"{len(added_state)} registers added, {len(gates)} gates copied, {len(removed)} gates removed")

@@ -258,9 +258,51 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
+# Released flops that become scan flops: the scan twin takes the flop's name, place and nets, and
+# moves only as far as legalising its larger cell needs
+set scan_swapped [dict create]
+set scan_nets [dict create]
+if { [info exists ::env(GWD_ECO_SCAN_FLOPS)] && $::env(GWD_ECO_SCAN_FLOPS) ne "" } {
+  source $::env(GWD_FLOW)/scan_cells.tcl
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if { ![gwd_is_flop $master] || [string match SDF* [$master getName]] } {
+      continue
+    }
+    if { ![string match $::env(GWD_ECO_SCAN_FLOPS) $name] } {
+      continue
+    }
+    set twin [gwd_scan_twin [$master getName]]
+    if { $twin eq "" } {
+      error "eco: $name ([$master getName]) has no scan twin"
+    }
+    set nets [dict create]
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] ne "NULL" } {
+        dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    dict for { pin net } $nets {
+      [$inst findITerm $pin] connect $net
+      touch $net
+    }
+    dict set scan_swapped $name $inst
+  }
+  note "scan     [dict size $scan_swapped] released flops swapped for their scan twins"
+}
+
 # Only new cells move, so the released cells and their wires stay. They are locked until the end.
 foreach inst [$block getInsts] {
-  if { [dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+  if { [dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+       && ![dict exists $scan_swapped [$inst getName]] } {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -287,6 +329,236 @@ foreach entry $new_registers {
   [$inst findITerm $clock] connect $net
   touch $net
 }
+
+# Clock leaves of swapped and added flops
+# Each joins the nearest leaf of its own clock, judged from the leaf's driver, that still has room
+# under the limit. A leaf's clock is found through the buffers above it, so a gated leaf never
+# takes an ungated flop.
+proc clock_source { net } {
+  while { 1 } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" } {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|CKBUF|HB)} [[$inst getMaster] getName]] } {
+      return [$net getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+proc leaf_sinks { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+      incr count
+    }
+  }
+  return $count
+}
+set leaf_moves {}
+if { [info exists ::env(GWD_ECO_LEAF_LIMIT)] && $::env(GWD_ECO_LEAF_LIMIT) ne "" } {
+  source $::env(GWD_FLOW)/scan_cells.tcl
+  set limit $::env(GWD_ECO_LEAF_LIMIT)
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    set clk [$inst findITerm CLK]
+    if { $clk eq "NULL" || ![gwd_is_flop [$inst getMaster]] || [$clk getNet] eq "NULL" } {
+      continue
+    }
+    set net [$clk getNet]
+    if { ![dict exists $leaves [$net getName]] } {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver $iterm
+        }
+      }
+      if { $driver eq "" } {
+        continue
+      }
+      dict set leaves [$net getName] [list [clock_source $net] [[$driver getInst] getLocation] [leaf_sinks $net]]
+    }
+  }
+  set movers [dict values $scan_swapped]
+  foreach entry $new_registers {
+    lappend movers [lindex $entry 0]
+  }
+  foreach inst [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } $movers] {
+    set clk [$inst findITerm CLK]
+    set old [$clk getNet]
+    set source [lindex [dict get $leaves [$old getName]] 0]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach name [lsort [dict keys $leaves]] {
+      lassign [dict get $leaves $name] leaf_source location sinks
+      if { $leaf_source ne $source || ($name ne [$old getName] && $sinks >= $limit)
+           || ($name eq [$old getName] && $sinks > $limit) } {
+        continue
+      }
+      lassign $location lx ly
+      set distance [expr { abs($lx - $x) + abs($ly - $y) }]
+      if { $best eq "" || $distance < $best_distance } {
+        set best $name
+        set best_distance $distance
+      }
+    }
+    if { $best eq "" } {
+      error "eco: no leaf of [$old getName]'s clock has room for [$inst getName]"
+    }
+    if { $best ne [$old getName] } {
+      $clk disconnect
+      $clk connect [find_net $best]
+      touch $old
+      touch [find_net $best]
+      dict set leaves [$old getName] [lreplace [dict get $leaves [$old getName]] 2 2 \
+        [expr { [lindex [dict get $leaves [$old getName]] 2] - 1 }]]
+      dict set leaves $best [lreplace [dict get $leaves $best] 2 2 [expr { [lindex [dict get $leaves $best] 2] + 1 }]]
+      lappend leaf_moves [list [$inst getName] [$old getName] $best]
+    }
+  }
+  set largest 0
+  dict for { name entry } $leaves {
+    set largest [expr { max($largest, [lindex $entry 2]) }]
+  }
+  note "clock    [llength $leaf_moves] flops moved to another leaf, largest leaf now $largest sinks (limit $limit)"
+}
+
+# Scan chains through the swapped and added flops
+# Each flop goes into the hop of a chain that passes nearest, where the detour A-N-B against A-B is
+# shortest, among the chains that stay within the floorplan check's balance bound.
+proc scan_stage_loads { net } {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if { [string match "scan_out*" [$bterm getName]] } {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if { [string match SDF* $master] && $pin eq "SI" } {
+      lappend found [list flop $inst]
+    } elseif { [regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A" } {
+      set out [[$inst findITerm Y] getNet]
+      if { $out ne "NULL" } {
+        lappend found {*}[scan_stage_loads $out]
+      }
+    }
+  }
+  return $found
+}
+proc centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+proc manhattan { a b } {
+  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
+}
+set scan_added {}
+if { [dict size $scan_swapped] > 0 || ([info exists ::env(GWD_ECO_SCAN_FLOPS)] && [llength $new_registers] > 0) } {
+  set chains $::env(GWD_SCAN_CHAINS)
+  set hops {}
+  set lengths {}
+  for { set k 0 } { $k < $chains } { incr k } {
+    set net [[$block findBTerm "scan_in\[$k\]"] getNet]
+    set previous ""
+    set length 0
+    while { 1 } {
+      set stages [scan_stage_loads $net]
+      if { [llength $stages] != 1 } {
+        error "eco: chain $k forks or stops after $length flops"
+      }
+      lassign [lindex $stages 0] kind target
+      if { $kind eq "port" } {
+        break
+      }
+      if { $previous ne "" } {
+        lappend hops [list $k $previous $target]
+      }
+      set previous $target
+      incr length
+      set net [[$target findITerm QN] getNet]
+    }
+    lappend lengths $length
+  }
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set cap [expr { $shortest + max(2, int(0.01 * $shortest)) }]
+  set movers [dict values $scan_swapped]
+  foreach entry $new_registers {
+    lappend movers [lindex $entry 0]
+  }
+  foreach inst [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } $movers] {
+    set point [centre $inst]
+    set best ""
+    set index 0
+    foreach hop $hops {
+      lassign $hop k from to
+      if { [lindex $lengths $k] < $cap } {
+        set a [centre $from]
+        set b [centre $to]
+        set detour [expr { [manhattan $a $point] + [manhattan $point $b] - [manhattan $a $b] }]
+        if { $best eq "" || $detour < $best_detour } {
+          set best $index
+          set best_detour $detour
+        }
+      }
+      incr index
+    }
+    if { $best eq "" } {
+      error "eco: no chain has room for [$inst getName]"
+    }
+    lassign [lindex $hops $best] k from to
+    set si [$to findITerm SI]
+    set hop_net [$si getNet]
+    $si disconnect
+    [$inst findITerm SI] connect $hop_net
+    set q [[$inst findITerm QN] getNet]
+    if { $q eq "NULL" } {
+      set q [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      [$inst findITerm QN] connect $q
+    }
+    $si connect $q
+    [$inst findITerm SE] connect [[$to findITerm SE] getNet]
+    foreach net [list $hop_net $q [[$to findITerm SE] getNet]] {
+      touch $net
+      dict set scan_nets [$net getName] 1
+    }
+    set hops [lreplace $hops $best $best [list $k $from $inst] [list $k $inst $to]]
+    lset lengths $k [expr { [lindex $lengths $k] + 1 }]
+    lappend scan_added [list [$inst getName] $k [$from getName] [$to getName] [expr { $best_detour / 1000.0 }]]
+  }
+  note "scan     [llength $scan_added] flops put on chains, lengths now [tcl::mathfunc::min {*}$lengths] to\
+    [tcl::mathfunc::max {*}$lengths] (bound [expr { $cap - $shortest }] over the shortest)"
+  set total 0.0
+  set largest 0.0
+  foreach entry $scan_added {
+    set total [expr { $total + [lindex $entry 4] }]
+    set largest [expr { max($largest, [lindex $entry 4]) }]
+  }
+  note "scan     largest detour $largest um, mean [format %.1f [expr { $total / [llength $scan_added] }]] um"
+}
+
+# Leaf moves and scan hops, one line each
+if { [llength $leaf_moves] > 0 || [llength $scan_added] > 0 } {
+  set listing [open $reports\_scan.txt w]
+  foreach entry $leaf_moves {
+    puts $listing "leaf [join $entry { }]"
+  }
+  foreach entry $scan_added {
+    puts $listing "hop [join $entry { }]"
+  }
+  close $listing
+}
 global_connect
 
 # Wires of touched nets
@@ -310,7 +582,7 @@ proc repair { commands } {
   }
   set held_nets {}
   foreach net [$::block getNets] {
-    if { [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] } {
+    if { [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [dict exists $::scan_nets [$net getName]] } {
       continue
     }
     set released 1
@@ -393,6 +665,7 @@ foreach inst [$block getInsts] {
 set added 0
 set resized 0
 set moved {}
+set swapped_moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $cells_before $name] } {
@@ -404,13 +677,20 @@ foreach inst [$block getInsts] {
     incr resized
   }
   if { $location ne [$inst getLocation] } {
-    lappend moved $name
+    if { [dict exists $scan_swapped $name] } {
+      lappend swapped_moved $name
+    } else {
+      lappend moved $name
+    }
   }
 }
 if { [llength $moved] > 0 } {
   error "eco: [llength $moved] released cells moved, such as [lrange $moved 0 4]"
 }
 note "placed   $added cells added, $resized released cells resized, none moved"
+if { [dict size $scan_swapped] > 0 } {
+  note "placed   [llength $swapped_moved] of [dict size $scan_swapped] swapped flops moved by legalising"
+}
 
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $reports\_drc.rpt

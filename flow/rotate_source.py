@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of the frozen sources with the release 1.1 patch applied, and a design description that names the copy."""
+"""Copy of the frozen sources with a release's patches applied in order, and a design description that names the copy."""
 
 import argparse
 import json
@@ -8,7 +8,7 @@ import shutil
 import subprocess
 
 parser = argparse.ArgumentParser(description=__doc__)
-parser.add_argument("--patch", required=True)
+parser.add_argument("--patch", required=True, action="append", help="a patch, applied in the order given")
 parser.add_argument("--out", required=True)
 parser.add_argument("files", nargs="+")
 args = parser.parse_args()
@@ -20,8 +20,9 @@ for name in args.files:
     target = out / name
     target.parent.mkdir(parents=True, exist_ok=True)
     shutil.copy2(name, target)
-subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-d", str(out), "-i",
-                str(pathlib.Path(args.patch).resolve())], check=True)
+for patch in args.patch:
+    subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-d", str(out), "-i",
+                    str(pathlib.Path(patch).resolve())], check=True)
 
 # Paths of the design description count from the project's root
 design = json.loads((out / "design.json").read_text())
@@ -29,4 +30,4 @@ inside = lambda name: str(out / name) if (out / name).exists() else name
 design["files"] = [inside(name) for name in design["files"]]
 design["bench"]["files"] = [inside(name) for name in design["bench"]["files"]]
 (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
-print(f"rotate_source: {len(args.files)} files copied to {out}, patch applied")
+print(f"rotate_source: {len(args.files)} files copied to {out}, {len(args.patch)} patches applied")

@@ -123,8 +123,9 @@ def main():
     for name in flops:
         if name not in visited:
             errors.append(f"{name} ({cells[name][0]}) is on no chain")
+    # The floorplan check's balance bound, which an ECO's added flops may use up
     lengths = [len(order) for order, _ in chains]
-    if max(lengths) - min(lengths) > 1:
+    if max(lengths) - min(lengths) > max(2, 0.01 * max(lengths)):
         errors.append(f"chains are not balanced: lengths {min(lengths)} to {max(lengths)}")
     for k, (order, _) in enumerate(chains):
         if order and re.search(r"u_sync[./]stage1", order[-1]):
