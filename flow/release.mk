@@ -50,11 +50,13 @@ ROTATE_ECO_SETTINGS := GWD_ECO_PLACE_PASSES=100 GWD_ECO_GRT_SETUP_MARGIN=20 GWD_
 # Release 1.2 also makes the tie flops of 1.1 scan flops and puts them on the chains. Every flop
 # that it swaps or adds joins a leaf near it that holds fewer sinks than release 1.0's largest
 # (clknet_leaf_1__023251_, 55 sinks), and each chain grows only as far as the floorplan check's
-# balance bound allows. Hold is repaired up to 15 ps, release 1.0's figure, since the repair
-# reaches only the nets that the patch and the new scan hops touch.
+# balance bound allows. Hold is repaired up to 16.5 ps, so that sign-off's extraction, 1 to 2 ps
+# apart from the flow's, still reads release 1.0's 15 ps; the repair reaches only the nets that the
+# patch and the new scan hops touch. At 15 ps the ECO read 15.0 ps and sign-off 14.3 ps, on a new
+# scan hop.
 CREDIT_SCAN_FLOPS := u_dispatch.tied*
 CREDIT_ECO_SETTINGS := GWD_ECO_PLACE_PASSES=100 GWD_ECO_GRT_SETUP_MARGIN=20 GWD_ECO_AREA_PER_PERIOD=30 \
-  GWD_ECO_HOLD_MARGIN=15 GWD_ECO_SCAN_FLOPS='$(CREDIT_SCAN_FLOPS)' GWD_ECO_LEAF_LIMIT=55
+  GWD_ECO_HOLD_MARGIN=16.5 GWD_ECO_SCAN_FLOPS='$(CREDIT_SCAN_FLOPS)' GWD_ECO_LEAF_LIMIT=55
 
 RELEASES := ROTATE CREDIT
 
