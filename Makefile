@@ -86,8 +86,10 @@ base-checks:
 
 # From a clean checkout: synthesis, the flow to GDS, the ECOs of releases 1.1 and 1.2 on it, the
 # hand-off views, sign-off in full and the own checks of every release
-# The three configurations run side by side, each with its log in build/signoff. Every own check
-# runs even when sign-off or an earlier check fails, and the target fails if any does.
+# A sign-off run of this block holds 10 to 14 GB, and three side by side ran out of memory, so
+# release 1.0 and release 1.2 run together and release 1.1 after them, each with its log in
+# build/signoff. Every own check runs even when sign-off or an earlier check fails, and the target
+# fails if any does.
 signoff:
 	$(MAKE) synth equiv final equiv-final handoff
 	$(MAKE) rotate-equiv rotate-equiv-final credit-equiv credit-equiv-final
@@ -95,13 +97,14 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/full \
 	  > $(BUILD)/signoff/full.log 2>&1 & base=$$!; \
-	signoff run signoff/gwd_rotate.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/rotate \
-	  > $(BUILD)/signoff/rotate.log 2>&1 & rotate=$$!; \
 	signoff run signoff/gwd_credit.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/credit \
 	  > $(BUILD)/signoff/credit.log 2>&1 & credit=$$!; \
 	$(MAKE) base-checks || status=1; \
-	$(MAKE) rotate-checks || status=1; \
 	$(MAKE) credit-checks || status=1; \
-	for job in $$base $$rotate $$credit; do wait $$job || status=1; done; \
-	for log in full rotate credit; do echo "== sign-off $$log"; tail -n 3 $(BUILD)/signoff/$$log.log; done; \
+	for job in $$base $$credit; do wait $$job || status=1; done; \
+	signoff run signoff/gwd_rotate.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/rotate \
+	  > $(BUILD)/signoff/rotate.log 2>&1 & rotate=$$!; \
+	$(MAKE) rotate-checks || status=1; \
+	wait $$rotate || status=1; \
+	for log in full credit rotate; do echo "== sign-off $$log"; tail -n 3 $(BUILD)/signoff/$$log.log; done; \
 	exit $$status
