@@ -21,19 +21,19 @@ gwd_credit,bench_return_to_tiler_cycles,8
 gwd_credit,bench_rotate_least_share,12
 gwd_credit,bench_rotate_most_share,12
 gwd_credit,bench_tiler_prims_per_cycle,0.93
-gwd_credit,cell_area_um2,15563.5
+gwd_credit,cell_area_um2,15563.9
 gwd_credit,core_area_um2,53875.4
 gwd_credit,die_area_um2,56438.6
 gwd_credit,excepted_endpoints,4
 gwd_credit,exceptions,4
-gwd_credit,hold_slack_ns,0.014311
+gwd_credit,hold_slack_ns,0.01555
 gwd_credit,max_delays_ns,0.476
 gwd_credit,period_ns,0.952
-gwd_credit,power_mw,152.164
-gwd_credit,setup_slack_ns,0.023949
+gwd_credit,power_mw,152.165
+gwd_credit,setup_slack_ns,0.021774
 gwd_credit,synth_cells,72105
 gwd_credit,timed_endpoints,91882
-gwd_credit,wire_length_um,1.21104e+06
+gwd_credit,wire_length_um,1.21111e+06
 gwd_rotate,bench_cycles,5479
 gwd_rotate,bench_return_to_tiler_cycles,8
 gwd_rotate,bench_rotate_least_share,12
