@@ -643,4 +643,64 @@ hold at FF          +16.6 ps     +11.8 ps
 
 The 28 new flops are plain flops, not scan flops, and they are on no scan
 chain, so scan test does not cover their fan-in. Putting them on a chain
-would mean restitching one, which moves released wires.
+means rewiring scan hops, which moves released wires, and release 1.2 does
+it (see `Release 1.2 ECO`_).
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 counts the dispatch credit pulse that a core sends right after
+its restart answer (Phuket-GWD specification, Link restart), and puts
+release 1.1's 28 tie flops on the scan chains. It goes onto release 1.1's
+routed database (``8_rotate.odb``) with the same plan and layout scripts,
+which take the release as a parameter (``flow/release.mk``), so ``make
+rotate`` still rebuilds release 1.1 to the same DEF. Sign-off reads it
+through ``signoff/gwd_credit.toml``, whose frozen table starts from release
+1.1's DEF.
+
+The plan finds the eight credit counters changed (64 data inputs), copies
+566 gates and removes 270. Three steps of the layout ECO are new, each
+switched on by a setting of release 1.2:
+
+1. Before the released cells are locked, every flop that matches
+   ``u_dispatch.tied*`` is replaced by its scan twin (``DFFHQNx1`` by
+   ``SDFHx1`` of the same threshold), with its name, nets and place. The
+   twin is wider, so these flops stay unlocked and are legalised with the
+   new cells. The plan lists them with the removed gates as frozen
+   exceptions.
+2. Each swapped flop joins the nearest leaf, judged from the leaf buffer,
+   of its own clock (found through the buffers above the leaf) that holds
+   fewer sinks than release 1.0's largest leaf (55).
+3. Each swapped flop goes into the scan hop A to B whose detour,
+   |A - N| + |N - B| - |A - B|, is shortest, among the chains that stay
+   within the floorplan check's balance bound. Its SI takes the net that fed
+   B's SI, B's SI takes its QN, and its SE joins B's scan enable net. The
+   nets of the new hops may then be buffered, so hold repair in the shift
+   paths reaches them, and hold is repaired up to 16.5 ps.
+
+====================================================  ======
+item                                                  count
+====================================================  ======
+registers with changed data inputs (``credit``)       64
+gates copied from the new synthesis                   566
+gates of the released layout removed                  270
+tie flops swapped for scan flops                      28
+flops moved to another clock leaf                     23
+scan hops added (chains 3, 4 and 5)                   4, 12, 12
+chain lengths after the ECO                           1,309 to 1,322
+cells added in all, with the repair                   876
+released cells moved, other than the swapped flops    0
+router violations                                     0
+====================================================  ======
+
+Timing in the ECO's own extraction, before and after:
+
+==================  ===========  ===============
+check               release 1.1  release 1.2 ECO
+==================  ===========  ===============
+setup at SS         +19.3 ps     +14.2 ps
+hold at FF          +11.8 ps     +15.1 ps
+==================  ===========  ===============
+
+The figures come from ``make credit`` on the development build, started
+from release 1.1's routed database.

@@ -501,6 +501,23 @@ those pin registers while it routed the patch. The largest changes at SS are the
 These figures come from ``make rotate`` and ``make handoff`` on the
 development build (the run record of release 1.1 gives the commit).
 
+Release 1.2, applied as an ECO to release 1.1's routed database, hands over
+the same views in ``build/credit/handoff``, with the LEF and timing models
+committed in ``views/credit/``. ``make credit-handoff-compare`` holds the
+abstract and the pin list against release 1.0's, and the model arcs against
+release 1.1's. The macro statements and every pin are unchanged, and the
+pin list is equal in all 2,365 pins. Of the 9,106 arcs, 273 move by more
+than 1 ps and 16 by more than 5 ps against release 1.1: the clock-to-output
+of ``scan_out[5]`` (+12.2 ps at SS, +5.2 ps at FF), setup and hold arcs of
+``ret4_data`` bits 36, 45 and 48, ``ret5_data`` bits 31 and 51 and
+``disp4_credit`` (up to +10.6 ps at SS), and the minimum period (+6.2 ps at
+SS). The last flop of chain 5 hangs on a leaf beside the one that took 14
+of the flops that release 1.2 moves, below the same clock buffer, so its
+clock arrives later; the pin registers of cores 4 and 5 lie in the same
+corner, though their clock paths were not traced. The chip should read
+release 1.2's views and rerun its flat timing. These figures come from ``make credit`` and ``make
+handoff`` on the run of record of release 1.2 (run F in its run record).
+
 What the block needs from the chip
 ----------------------------------
 

@@ -52,9 +52,10 @@ survived in the new logic.
 
 Writing the run brought out a deviation that both releases share: a credit
 pulse that a core sends in the cycle right after its restart answer is not
-counted (Phuket-GWD specification, Link restart, Known deviation). The
+counted (Phuket-GWD specification, Link restart). The
 rotate run's cores send their first credit a cycle later. It is left for a
-later release, because release 1.1 changes nothing but the tie rule.
+later release, because release 1.1 changes nothing but the tie rule;
+release 1.2 fixes it (runs/2026-12-25-release-1.2-credit-eco.rst).
 
 The cone
 --------

@@ -29,6 +29,9 @@ release 1.0           full sign-off       +22.6 (d)  0         +15.6(d)  4      
 rotate ECO            GDS and ECO         +20.4      0         +11.8     0 (e)     0        56,439 (c)  2026-12-24-release-1.1-rotate-eco.rst
 release 1.1 (run C)   full sign-off       +23.2 (d)  0         +11.5(d)  0 (e)     0        56,439 (c)  2026-12-24-release-1.1-rotate-eco.rst
 release 1.1 (run D)   release sign-off    +23.2 (d)  0         +11.5(d)  0 (e)     0        56,439 (c)  2026-12-24-release-1.1-rotate-eco.rst
+credit ECO            GDS and ECO         +14.2      0         +15.1     0 (e)     0        56,439 (c)  2026-12-25-release-1.2-credit-eco.rst
+release 1.2 (run F)   full sign-off       +21.8 (d)  0         +15.6(d)  0 (e)     0        56,439 (c)  2026-12-25-release-1.2-credit-eco.rst
+release 1.2 (run F)   release sign-off    +21.8 (d)  0         +15.6(d)  0 (e)     0        56,439 (c)  2026-12-25-release-1.2-credit-eco.rst
 ====================  ==================  =========  ========  ========  ========  =======  ==========  ===================================
 
 (c) Die area. (d) Sign-off's own figures, worst over modes and corners.
