@@ -18,9 +18,39 @@
 
 SHELL := /bin/bash
 ROOT := $(CURDIR)
+PYTHON ?= python3
+
+# Speed grade: base (1.05 GHz, release 1.0's RTL, in build/) or fast (1.15 GHz, release 1.2's
+# patched RTL, in build/fast). Each grade has its constraints (a grade file of period and port
+# budgets, read by the modes' common constraints) and its layout settings; make GRADE=fast TARGET
+# runs any target of the flow, checks, reports and hand-off on the speed grade.
+GRADE ?= base
+ifeq ($(GRADE),fast)
+BUILD := build/fast
+SIGNOFF_CONFIG := signoff/gwd_fast.toml
+SDC_PREFIX := constraints/gwd_fast_
+GRADE_SDC := constraints/grade_1g15.sdc
+FLOW_CONFIG_FILES := flow/config.mk flow/config_fast.mk
+# release 1.2's patched RTL with the grade's period, made by make grade-source (flow/grade.mk)
+SYNTH_SOURCE := $(BUILD)/src/
+GRADE_PERIOD_NS := 0.869
+# Synthesis aims 15 ps under the period, as the 1.05 GHz grade does
+SYNTH_AIM := 0.854
+else ifeq ($(GRADE),base)
 BUILD := build
 SIGNOFF_CONFIG := signoff/gwd.toml
-PYTHON ?= python3
+SDC_PREFIX := constraints/gwd_
+GRADE_SDC := constraints/grade_1g05.sdc
+FLOW_CONFIG_FILES := flow/config.mk
+SYNTH_SOURCE :=
+GRADE_PERIOD_NS := 0.952
+SYNTH_AIM := 0.937
+else
+$(error GRADE is base or fast, not $(GRADE))
+endif
+FLOW_CONFIG := $(lastword $(FLOW_CONFIG_FILES))
+# the func constraints and every file that they source, which synthesis and layout stages hash
+CONSTRAINT_FILES := $(SDC_PREFIX)func.sdc $(GRADE_SDC) constraints/func.sdc constraints/gwd_common.sdc
 # Sign-off checks that run side by side
 SIGNOFF_JOBS ?= 4
 
@@ -33,6 +63,7 @@ SIGNOFF_JOBS ?= 4
 -include flow/reports.mk
 -include flow/release.mk
 -include flow/release_handoff.mk
+-include flow/grade.mk
 -include tools/release.mk
 
 .PHONY: test test-rotate test-credit test-model test-bench test-units model lock early signoff signoff-layout base-checks

@@ -86,7 +86,7 @@ check-clock check-timing check-ir: export CHECK_LIBS_fast := $(call check-corner
 
 # Clock tree
 CHECK_CLOCK_CORNERS ?= slow typical fast
-CHECK_CLOCK_SDC ?= constraints/gwd_func.sdc
+CHECK_CLOCK_SDC ?= $(SDC_PREFIX)func.sdc
 
 check-clock: export CHECK_CORNERS := $(CHECK_CLOCK_CORNERS)
 check-clock: export CHECK_SDC := $(CHECK_CLOCK_SDC)
@@ -103,7 +103,7 @@ check-clock: check-tool
 	@$(CHECK_VERDICT) --check check-clock $(CHECK_OUT)/clock/clock.tsv
 
 # Timing in every mode at every corner
-CHECK_TIMING_MODES ?= func=constraints/gwd_func.sdc shift=constraints/gwd_shift.sdc
+CHECK_TIMING_MODES ?= func=$(SDC_PREFIX)func.sdc shift=$(SDC_PREFIX)shift.sdc
 CHECK_TIMING_CORNERS ?= slow typical fast
 check-timing-runs = $(foreach mode,$(CHECK_TIMING_MODES),$(foreach corner,$(CHECK_TIMING_CORNERS),\
   $(firstword $(subst =, ,$(mode)))-$(corner)))
@@ -140,12 +140,12 @@ check-slvt:
 # No workload activity exists for the final netlist yet, so every net toggles at CHECK_ACTIVITY
 # per clock period, 0.2 against the 0.1 of a common default. Each bump feeds its strap over the
 # 16 um of its pad, which the source square covers.
-CHECK_POWER_CONFIG ?= signoff/gwd.toml
+CHECK_POWER_CONFIG ?= $(SIGNOFF_CONFIG)
 CHECK_SUPPLY_LAYER ?= M9
 CHECK_BUMP_SIZE ?= 16
 CHECK_ACTIVITY ?= 0.2
 CHECK_SUPPLY_V ?= 0.7
-CHECK_IR_SDC ?= constraints/gwd_func.sdc
+CHECK_IR_SDC ?= $(SDC_PREFIX)func.sdc
 
 check-ir: export CHECK_CORNERS := typical
 check-ir: export CHECK_SDC := $(CHECK_IR_SDC)

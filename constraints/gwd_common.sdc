@@ -28,7 +28,7 @@ set_load 4 [get_ports scan_out*]
 # gpu_rst_n is asynchronous at the pin and enters the two-stage gwd_sync, so it has no input
 # delay. Its wire to the first stage is bounded to half a period instead, which keeps that stage
 # beside the pin, and the hold check that an asynchronous edge cannot meet is dropped.
-set_max_delay 476 -ignore_clock_latency -from [get_ports gpu_rst_n]
+set_max_delay $gwd_half_period -ignore_clock_latency -from [get_ports gpu_rst_n]
 set_false_path -hold -from [get_ports gpu_rst_n]
 
 # Port budgets count from the mean clock arrival at the registers.
@@ -38,24 +38,24 @@ set outside [at_mean_arrival gpu_clk]
 # index link
 set idx_inputs [get_ports {idx_valid idx_data* idx_cfg idx_last idx_keep*}]
 set_input_delay {*}$outside -min 0 $idx_inputs
-set_input_delay {*}$outside -max 380 $idx_inputs
+set_input_delay {*}$outside -max $gwd_idx_budget $idx_inputs
 set_output_delay {*}$outside -min 0 [get_ports idx_ready]
-set_output_delay {*}$outside -max 380 [get_ports idx_ready]
+set_output_delay {*}$outside -max $gwd_idx_budget [get_ports idx_ready]
 
 # dispatch links
 set_input_delay {*}$outside -min 0 [get_ports disp*_credit]
-set_input_delay {*}$outside -max 476 [get_ports disp*_credit]
+set_input_delay {*}$outside -max $gwd_link_budget [get_ports disp*_credit]
 set_output_delay {*}$outside -min 0 [get_ports {disp*_valid disp*_data*}]
-set_output_delay {*}$outside -max 476 [get_ports {disp*_valid disp*_data*}]
+set_output_delay {*}$outside -max $gwd_link_budget [get_ports {disp*_valid disp*_data*}]
 
 # return links
 set_input_delay {*}$outside -min 0 [get_ports {ret*_valid ret*_data*}]
-set_input_delay {*}$outside -max 476 [get_ports {ret*_valid ret*_data*}]
+set_input_delay {*}$outside -max $gwd_link_budget [get_ports {ret*_valid ret*_data*}]
 set_output_delay {*}$outside -min 0 [get_ports ret*_credit]
-set_output_delay {*}$outside -max 476 [get_ports ret*_credit]
+set_output_delay {*}$outside -max $gwd_link_budget [get_ports ret*_credit]
 
 # tiler link
 set_input_delay {*}$outside -min 0 [get_ports tile_ready]
-set_input_delay {*}$outside -max 430 [get_ports tile_ready]
+set_input_delay {*}$outside -max $gwd_tile_budget [get_ports tile_ready]
 set_output_delay {*}$outside -min 0 [get_ports {tile_valid tile_data*}]
-set_output_delay {*}$outside -max 430 [get_ports {tile_valid tile_data*}]
+set_output_delay {*}$outside -max $gwd_tile_budget [get_ports {tile_valid tile_data*}]

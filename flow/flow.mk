@@ -19,17 +19,17 @@ FLOW_PYTHON ?= python3
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_ABS) \
+  DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_ABS) \
   GWD_FLOW=$(ROOT)/flow GWD_NETLIST=$(abspath $(GWD_NETLIST)) GWD_SDC=$(abspath $(GWD_SDC)) \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # build/synth/gwd.sdc only sources the func constraints, so their files are
 # inputs of their own: a change there must place the design again.
-FLOW_CONSTRAINTS := constraints/gwd_func.sdc constraints/gwd_common.sdc
-FLOORPLAN_INPUTS := $(GWD_NETLIST) $(GWD_SDC) $(FLOW_CONSTRAINTS) flow/config.mk flow/outline.tcl flow/scan_cells.tcl \
+FLOW_CONSTRAINTS := $(CONSTRAINT_FILES)
+FLOORPLAN_INPUTS := $(GWD_NETLIST) $(GWD_SDC) $(FLOW_CONSTRAINTS) $(FLOW_CONFIG_FILES) flow/outline.tcl flow/scan_cells.tcl \
   flow/scan_insert.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_ties.tcl
-PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/resize_pre.tcl
+PLACE_INPUTS := $(FLOW_CONFIG_FILES) flow/scan_stitch.tcl flow/resize_pre.tcl
 
 .PHONY: floorplan place picture check-floorplan check-floorplan-fails flow-force
 
@@ -82,7 +82,7 @@ picture: $(PLACED_DEF)
 	ls -l $(FLOW_PICTURES)/*.png
 
 # Floorplan and scan targets held against the layout
-FLOW_CHECK = $(FLOW_PYTHON) flow/check_floorplan.py --config flow/config.mk --lef "$(FLOW_LEFS)"
+FLOW_CHECK = $(FLOW_PYTHON) flow/check_floorplan.py $(addprefix --config ,$(FLOW_CONFIG_FILES)) --lef "$(FLOW_LEFS)"
 
 check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	$(FLOW_CHECK) --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)

@@ -80,15 +80,15 @@ $(HANDOFF_DIR)/gwd_%.spef: $(HANDOFF_GDS) $(HANDOFF_ODB) flow/handoff_extract.tc
 # constraints count from the mean clock arrival, which is measured on the layout and written
 # into the hand-off SDC as a number.
 define handoff-constraints
-$(HANDOFF_WORK)/arrival_$(1)_$(2).txt: $(HANDOFF_DIR)/gwd_$(2).spef constraints/gwd_$(1).sdc constraints/gwd_common.sdc \
+$(HANDOFF_WORK)/arrival_$(1)_$(2).txt: $(HANDOFF_DIR)/gwd_$(2).spef $(SDC_PREFIX)$(1).sdc $(GRADE_SDC) constraints/$(1).sdc constraints/gwd_common.sdc \
     flow/handoff_arrival.tcl $(HANDOFF_LOADER) | handoff-inputs
 	@$$(call handoff-run,HANDOFF_LIBS="$$(HANDOFF_LIBS_$(2))" HANDOFF_ODB=$$(HANDOFF_ODB) \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/gwd_$(2).spef HANDOFF_SDC=constraints/gwd_$(1).sdc HANDOFF_CLOCK=$(HANDOFF_CLOCK) \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/gwd_$(2).spef HANDOFF_SDC=$(SDC_PREFIX)$(1).sdc HANDOFF_CLOCK=$(HANDOFF_CLOCK) \
 	  HANDOFF_ARRIVAL=$$@ $$(HANDOFF_TOOL) flow/handoff_arrival.tcl,$(HANDOFF_WORK)/arrival_$(1)_$(2).log)
 
 $(HANDOFF_DIR)/gwd_$(1)_$(2).sdc $(HANDOFF_WORK)/model_$(1)_$(2).sdc &: $(HANDOFF_WORK)/arrival_$(1)_$(2).txt \
-    constraints/gwd_$(1).sdc constraints/gwd_common.sdc flow/handoff_sdc.py
-	$$(PYTHON) flow/handoff_sdc.py --constraints constraints/gwd_$(1).sdc --arrival $$< --mode $(1) --corner $(2) \
+    $(SDC_PREFIX)$(1).sdc $(GRADE_SDC) constraints/$(1).sdc constraints/gwd_common.sdc flow/handoff_sdc.py
+	$$(PYTHON) flow/handoff_sdc.py --constraints $(SDC_PREFIX)$(1).sdc --arrival $$< --mode $(1) --corner $(2) \
 	  --out $(HANDOFF_DIR)/gwd_$(1)_$(2).sdc --model-out $(HANDOFF_WORK)/model_$(1)_$(2).sdc
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\

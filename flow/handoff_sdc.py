@@ -11,6 +11,7 @@ HELPER = "source /opt/signoff/sdc.tcl"
 REFERENCE = re.compile(r"^set (\w+) \[at_mean_arrival (\S+)\]$")
 DELAY = re.compile(r"^(set_input_delay|set_output_delay) \{\*\}\$(\w+) (-min|-max) (\S+) (.+)$")
 CLOCK = re.compile(r"^create_clock .*-name (\S+)")
+SETTING = re.compile(r"^set (\w+) (-?[0-9.]+)$")
 MACHINE_PATH = re.compile(r"(^|[\s\[{\"])/(opt|work|var|tmp|home|usr|root|mnt)/")
 
 
@@ -18,9 +19,11 @@ def fail(message):
     sys.exit(f"handoff_sdc: {message}")
 
 
-def expand(path, arrivals, references, first=True):
+def expand(path, arrivals, references, first=True, settings=None):
     """Lines of an SDC with its local includes inlined and every external delay made a number."""
     lines = []
+    # numbers that a grade file sets (period and budgets)
+    settings = {} if settings is None else settings
     source_lines = path.read_text().splitlines()
 
     # The first line describes the source file, so it is left out.
@@ -34,12 +37,22 @@ def expand(path, arrivals, references, first=True):
 
         include = INCLUDE.match(stripped)
         if include:
-            lines.extend(expand(path.parent / include.group(1), arrivals, references, first=False))
+            lines.extend(expand(path.parent / include.group(1), arrivals, references, first=False,
+                                settings=settings))
             continue
         if stripped == HELPER:
             continue
         if stripped.startswith("source"):
             fail(f"{where}: cannot inline '{stripped}'")
+
+        # A grade's number is written into the lines that read it.
+        setting = SETTING.match(stripped)
+        if setting:
+            settings[setting.group(1)] = setting.group(2)
+            continue
+        for name, value in settings.items():
+            line = re.sub(rf"\${name}\b", value, line)
+        stripped = line.strip()
 
         reference = REFERENCE.match(stripped)
         if reference:

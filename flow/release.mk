@@ -108,7 +108,7 @@ $($(1)_PLAN): $(FLOW_WORK)/$(2)-plan.sum
 
 # The ECO's layout: its DEF stays beside the released one, since the layer file finds its LEFs
 # relative to the DEF's folder.
-$(call flow-checksum,$(2),flow/config.mk flow/release.mk flow/eco_functional.tcl flow/grt_pre.tcl $(FLOW_CONSTRAINTS) $($(1)_PLAN) $($(1)_START),$($(1)_PLAN) $($(1)_START_GDS))
+$(call flow-checksum,$(2),$(FLOW_CONFIG_FILES) flow/release.mk flow/eco_functional.tcl flow/grt_pre.tcl $(FLOW_CONSTRAINTS) $($(1)_PLAN) $($(1)_START),$($(1)_PLAN) $($(1)_START_GDS))
 
 $(2): $($(1)_GDS)
 

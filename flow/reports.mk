@@ -32,7 +32,7 @@ REPORT_PATHS ?= $(REPORT_OUT)/paths.rst
 
 REPORT_TOOL = $(OPENROAD_EXE) -threads $(REPORT_THREADS) -no_init -exit
 
-.PHONY: reports report-buses report-pins report-paths report-scan-en report-inputs reports-fails
+.PHONY: reports report-buses report-pins report-paths report-scan-en report-inputs reports-fails report-classes
 
 reports: report-buses report-pins report-paths report-scan-en
 
@@ -62,8 +62,8 @@ endef
 # Bus plan: setup and wires at SS, hold at FF, both in mode func
 report-buses: report-inputs
 	@rm -f $(REPORT_OUT)/buses_setup.tsv $(REPORT_OUT)/buses_hold.tsv
-	$(call report-session,flow/report_buses.tcl,SS,buses_setup,REPORT_CHECK=setup REPORT_BUSES=$(REPORT_BUSES) CHECK_SDC=constraints/gwd_func.sdc)
-	$(call report-session,flow/report_buses.tcl,FF,buses_hold,REPORT_CHECK=hold REPORT_BUSES=$(REPORT_BUSES) CHECK_SDC=constraints/gwd_func.sdc)
+	$(call report-session,flow/report_buses.tcl,SS,buses_setup,REPORT_CHECK=setup REPORT_BUSES=$(REPORT_BUSES) CHECK_SDC=$(SDC_PREFIX)func.sdc)
+	$(call report-session,flow/report_buses.tcl,FF,buses_hold,REPORT_CHECK=hold REPORT_BUSES=$(REPORT_BUSES) CHECK_SDC=$(SDC_PREFIX)func.sdc)
 	$(PYTHON) flow/report_buses.py --buses $(REPORT_BUSES) --setup $(REPORT_OUT)/buses_setup.tsv \
 	  --hold $(REPORT_OUT)/buses_hold.tsv --layout "$(REPORT_LAYOUT)" --commit "$(REPORT_COMMIT)" \
 	  --out $(REPORT_BUSPLAN) > $(REPORT_OUT)/busplan.log || { cat $(REPORT_OUT)/busplan.log; exit 1; }
@@ -71,7 +71,7 @@ report-buses: report-inputs
 	@echo "bus plan table: $(REPORT_BUSPLAN)"
 
 # The pin list is held to the frozen outline of the layout settings.
-REPORT_OUTLINE ?= $(shell sed -n 's/^export GWD_OUTLINE *= *//p' flow/config.mk)
+REPORT_OUTLINE ?= $(shell sed -n 's/^export GWD_OUTLINE *= *//p' $(FLOW_CONFIG_FILES) | tail -1)
 REPORT_MACRO_LEFS = $(foreach macro,$(CHECK_MACROS),$(CHECK_LEF_DIR)/$(macro).lef)
 
 report-pins: report-inputs
@@ -87,7 +87,7 @@ report-paths: report-inputs
 	@for mode in $(REPORT_MODES); do for check in setup hold; do \
 	  if [ $$check = setup ]; then corner=SS; spef=$(REPORT_SPEF_SS); else corner=FF; spef=$(REPORT_SPEF_FF); fi; \
 	  run=$(REPORT_OUT)/paths_$${mode}_$$check; echo "report_paths.tcl, $$mode $$check at $$corner: $$run.log"; \
-	  env CHECK_CORNERS=$$corner CHECK_SPEF=$$spef CHECK_SDC=constraints/gwd_$$mode.sdc REPORT_MODE=$$mode \
+	  env CHECK_CORNERS=$$corner CHECK_SPEF=$$spef CHECK_SDC=$(SDC_PREFIX)$$mode.sdc REPORT_MODE=$$mode \
 	    REPORT_CHECK=$$check REPORT_PATH_COUNT=$(REPORT_PATH_COUNT) REPORT_RESULTS=$$run.tsv \
 	    $(REPORT_TOOL) flow/report_paths.tcl > $$run.log 2>&1 \
 	    || { tail -5 $$run.log; echo "report_paths.tcl failed, see $$run.log"; exit 1; }; \
@@ -102,10 +102,32 @@ report-paths: report-inputs
 # Both modes hold scan_en constant, so the session lifts the constant to time the tree at all.
 report-scan-en: report-inputs
 	@rm -f $(REPORT_OUT)/scan_en.tsv
-	$(call report-session,flow/report_scan_en.tcl,SS,scan_en,CHECK_SDC=constraints/gwd_shift.sdc)
+	$(call report-session,flow/report_scan_en.tcl,SS,scan_en,CHECK_SDC=$(SDC_PREFIX)shift.sdc)
 	$(PYTHON) flow/report_scan_en.py --results $(REPORT_OUT)/scan_en.tsv --layout "$(REPORT_LAYOUT)" \
 	  --commit "$(REPORT_COMMIT)" --out $(REPORT_SCAN_EN)
 	@echo "scan_en table: $(REPORT_SCAN_EN)"
+
+# Failing setup endpoints of mode func at SS by class, on any stage's DEF: the placed layout with
+# parasitics estimated from placement by default, or a routed one with its SPEF
+REPORT_CLASSES_DEF ?= $(PLACED_DEF)
+REPORT_CLASSES_SPEF ?= placement
+REPORT_CLASSES_STAGE ?= placement
+REPORT_CLASSES_OUT ?= $(REPORT_OUT)/classes_$(REPORT_CLASSES_STAGE)
+REPORT_ENDPOINTS ?= 20000
+
+report-classes: export CHECK_LEFS := $(CHECK_LEFS)
+report-classes: export CHECK_RC_TCL := $(CHECK_PLATFORM)/setRC.tcl
+report-classes: export CHECK_MACRO_LIBS := $(foreach macro,$(CHECK_MACROS),$(CHECK_LIB_DIR)/$(macro).lib)
+report-classes: export CHECK_LIBS_SS := $(call check-corner-libs,SS)
+
+report-classes:
+	@mkdir -p $(REPORT_OUT)
+	env CHECK_CORNERS=SS CHECK_DEF=$(REPORT_CLASSES_DEF) CHECK_SPEF=$(REPORT_CLASSES_SPEF) CHECK_SDC=$(SDC_PREFIX)func.sdc \
+	  REPORT_BUSES=$(REPORT_BUSES) REPORT_ENDPOINTS=$(REPORT_ENDPOINTS) REPORT_RESULTS=$(REPORT_CLASSES_OUT).tsv \
+	  $(REPORT_TOOL) flow/report_classes.tcl > $(REPORT_CLASSES_OUT).log 2>&1 \
+	  || { tail -5 $(REPORT_CLASSES_OUT).log; echo "report_classes.tcl failed, see $(REPORT_CLASSES_OUT).log"; exit 1; }
+	$(PYTHON) flow/report_classes.py --results $(REPORT_CLASSES_OUT).tsv --stage "$(REPORT_CLASSES_STAGE)" \
+	  --out $(REPORT_CLASSES_OUT).rst
 
 # Bad cases
 # Each generator must stop with an error on its bad input and print the message that expected

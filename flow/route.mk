@@ -9,11 +9,11 @@ ROUTE_ODB := $(FLOW_RESULTS)/5_route.odb
 FINAL_DEF := $(FLOW_RESULTS)/6_final.def
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
-CTS_INPUTS := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl
-GRT_INPUTS := flow/config.mk flow/grt_pre.tcl flow/grt_post.tcl
-ROUTE_INPUTS := flow/config.mk
-FINAL_INPUTS := flow/config.mk flow/final_pre.tcl
-ECO_INPUTS := flow/config.mk flow/eco.tcl flow/grt_pre.tcl $(FLOW_CONSTRAINTS)
+CTS_INPUTS := $(FLOW_CONFIG_FILES) flow/cts_pre.tcl flow/cts_post.tcl
+GRT_INPUTS := $(FLOW_CONFIG_FILES) flow/grt_pre.tcl flow/grt_post.tcl
+ROUTE_INPUTS := $(FLOW_CONFIG_FILES)
+FINAL_INPUTS := $(FLOW_CONFIG_FILES) flow/final_pre.tcl
+ECO_INPUTS := $(FLOW_CONFIG_FILES) flow/eco.tcl flow/grt_pre.tcl $(FLOW_CONSTRAINTS)
 ECO_ODB := $(FLOW_RESULTS)/7_eco.odb
 ECO_DEF := $(FLOW_RESULTS)/7_eco.def
 ECO_GDS := $(FLOW_RESULTS)/7_eco.gds

@@ -1,0 +1,88 @@
+# Failing setup endpoints of mode func, sorted into the classes of the speed grade's closure
+
+source [file join [file dirname [info script]] .. checks load.tcl]
+
+set limit [need_env REPORT_ENDPOINTS]
+set ::clock_tree_built 1
+read_sdc [need_file [need_env CHECK_SDC]]
+# Before the clock tree the clock is ideal, since the sign-off helper propagates it.
+if {[need_env CHECK_SPEF] eq "placement"} {
+  unset_propagated_clock [all_clocks]
+} else {
+  set_propagated_clock [all_clocks]
+}
+
+# bus hops of the bus plan: name, start patterns and end patterns
+set hops {}
+set table [open [need_file [need_env REPORT_BUSES]]]
+foreach line [split [read $table] "\n"] {
+  if {[string match "#*" $line] || [string match "bus\t*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign [split $line "\t"] bus hop from to
+  lappend hops [list "$bus, $hop" $from $to]
+}
+close $table
+
+proc pin_name {pin} {
+  if {[$pin is_top_level_port]} {
+    return "port:[get_full_name $pin]"
+  }
+  return [get_full_name [get_cells -of_objects $pin]]
+}
+
+proc matches {name patterns} {
+  foreach pattern $patterns {
+    if {$pattern eq "*" || [string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The first class that a path fits is its class.
+proc path_class {start end} {
+  global hops
+  if {[string match {u_reuse.u_tag_*} $start]} {
+    return "reuse loop after the tag read"
+  }
+  if {[string match u_reuse.* $start] || [string match u_reuse.* $end]} {
+    return "reuse unit, other"
+  }
+  if {$start eq "port:tile_ready"} {
+    return "tile_ready to the output registers"
+  }
+  if {[string match port:* $start] || [string match port:* $end]} {
+    return "other port paths"
+  }
+  foreach hop $hops {
+    lassign $hop name from to
+    if {[matches $start $from] && [matches $end $to]} {
+      return "bus hop: $name"
+    }
+  }
+  if {[string match *.u_mem $start]} {
+    return "macro read, other"
+  }
+  return "internal, [lindex [split $start .] 0]"
+}
+
+set paths [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+set output [open [need_env REPORT_RESULTS] w]
+puts $output [join {slack class start end cells} "\t"]
+set count 0
+foreach path $paths {
+  set points [get_property $path points]
+  set pins [lmap point $points {get_property $point pin}]
+  set start [pin_name [lindex $pins 0]]
+  set end [pin_name [lindex $pins end]]
+  set cells [expr {([llength $pins] - 2) / 2}]
+  puts $output [join [list [format %.1f [get_property $path slack]] [path_class $start $end] $start $end $cells] "\t"]
+  incr count
+}
+puts $output "end\t$count"
+close $output
+if {$count >= $limit} {
+  puts "note: the list stops at $limit endpoints"
+}
+puts "func setup: $count failing endpoints in [need_env REPORT_RESULTS]"
