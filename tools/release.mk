@@ -43,12 +43,12 @@ $(2)-synth: $($(1)_SYNTH_NETLIST)
 
 $($(1)_SYNTH_DIR)/inputs.sum: $($(1)_DESIGN) tools-force
 	@mkdir -p $($(1)_SYNTH_DIR)
-	@{ sha256sum $$($(1)_RTL) tools/synth.tcl $(SYNTH_SDC) constraints/gwd_common.sdc; gatesyn --version; } > $$@.new
+	@{ sha256sum $$($(1)_RTL) tools/synth.tcl $(CONSTRAINT_FILES); echo "aim $(SYNTH_AIM)"; gatesyn --version; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $($(1)_SYNTH_NETLIST): $($(1)_SYNTH_DIR)/inputs.sum
 	rm -rf $($(1)_SYNTH_NETLIST) $($(1)_SYNTH_DIR)/stages
-	gatesyn tools/synth.tcl $($(1)_SYNTH_DIR) $(SYNTH_SDC) $$($(1)_RTL) > $($(1)_SYNTH_DIR)/synth.log 2>&1 \
+	GWD_SYNTH_AIM=$(SYNTH_AIM) gatesyn tools/synth.tcl $($(1)_SYNTH_DIR) $(SYNTH_SDC) $$($(1)_RTL) > $($(1)_SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -30 $($(1)_SYNTH_DIR)/synth.log; rm -f $($(1)_SYNTH_NETLIST); exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $($(1)_SYNTH_DIR)/synth.log
 	@cat $($(1)_SYNTH_DIR)/counts.txt

@@ -45,9 +45,10 @@ write_reference -findings $out_dir/ref.findings $out_dir/ref.v
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Synthesis stops improving once its layout estimate meets the clock, and the first placement
-# came out 16 ps short. Aiming 15 ps under the period leaves about 60 ps at 0.952 ns by that
-# estimate, for the clock tree and detailed routing.
-set_layout_estimate -figures {aim 0.937}
+# came out 16 ps short. The make files aim 15 ps under the grade's period (0.937 ns for 0.952 ns),
+# which left about 60 ps by that estimate at 1.05 GHz, for the clock tree and detailed routing.
+if {![info exists env(GWD_SYNTH_AIM)]} { error "GWD_SYNTH_AIM (ns) is not set" }
+set_layout_estimate -figures [list aim $env(GWD_SYNTH_AIM)]
 
 synthesize -stages $out_dir/stages
 

@@ -5,9 +5,10 @@ export OPENROAD_EXE
 
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/gwd.v
-SYNTH_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_SDC := constraints/gwd_func.sdc
-SYNTH_INPUTS := $(SYNTH_RTL) tools/synth.tcl $(SYNTH_SDC) constraints/gwd_common.sdc
+# The grade's RTL: the frozen files, or for the speed grade their patched copy in SYNTH_SOURCE
+SYNTH_RTL := $(addprefix $(SYNTH_SOURCE),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+SYNTH_SDC := $(SDC_PREFIX)func.sdc
+SYNTH_INPUTS := $(SYNTH_RTL) tools/synth.tcl $(CONSTRAINT_FILES)
 
 .PHONY: synth equiv tools-force
 
@@ -15,15 +16,15 @@ synth: $(SYNTH_NETLIST)
 
 # The checksum file changes only when an input or the synthesis version changes, so a fresh
 # checkout or a touched file with the same content does not synthesize again.
-$(SYNTH_DIR)/inputs.sum: tools-force
+$(SYNTH_DIR)/inputs.sum: tools-force $(if $(SYNTH_SOURCE),$(SYNTH_SOURCE)design.json)
 	@mkdir -p $(SYNTH_DIR)
 	@for f in $(SYNTH_INPUTS); do test -f $$f || { echo "missing input $$f"; exit 1; }; done
-	@{ sha256sum $(SYNTH_INPUTS); gatesyn --version; } > $@.new
+	@{ sha256sum $(SYNTH_INPUTS); echo "aim $(SYNTH_AIM)"; gatesyn --version; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
 	rm -rf $(SYNTH_NETLIST) $(SYNTH_DIR)/stages
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	GWD_SYNTH_AIM=$(SYNTH_AIM) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/synth.log; rm -f $(SYNTH_NETLIST); exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/counts.txt
