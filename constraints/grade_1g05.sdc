@@ -1,5 +1,5 @@
 # Speed grade 1.05 GHz: the period and port budgets that func.sdc, shift.sdc and gwd_common.sdc read (ps)
-# Phuket-GWD specification, Clocks and Interfaces: each neighbour takes its share of the period
+# Phuket-GWD specification, Clocking: each neighbour takes its share of the period
 # (input assembler 380 ps or 40%, core links 476 ps or 50%, tiler 430 ps or 45%).
 set gwd_period 952
 set gwd_idx_budget 380

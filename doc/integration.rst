@@ -16,7 +16,8 @@ to load the hand-off views. Every figure here is measured on the routed
 layout after the post-route ECO, on the frozen outline of
 274.320 x 205.740 um, as ``make signoff`` built it on commit b254fe8. The
 flow is deterministic, and release 1.0 (commit 9f5f1d4) has the same
-layout and figures.
+layout and figures. The 1.15 GHz speed grade of release 2.0 has its own
+section, `1.15 GHz speed grade`_, with its targets.
 
 Core links
 ----------
@@ -518,6 +519,57 @@ corner, though their clock paths were not traced. The chip should read
 release 1.2's views and rerun its flat timing. These figures come from ``make credit`` and ``make
 handoff`` on the run of record of release 1.2 (run F in its run record).
 
+1.15 GHz speed grade
+--------------------
+
+Release 2.0 is a second speed grade of the GWD for the faster part of the
+GPU, at 1.15 GHz (0.869 ns in mode func). It has release 1.2's function and
+the same cycle behaviour at every port, so every rule above that is counted
+in cycles holds unchanged, the credit counts, the link restart and the
+minimum reset length included. What changes for the neighbours is the
+period and their share of it.
+
+=================  =================  ==============  ==============
+ports              neighbour          1.05 GHz grade  1.15 GHz grade
+=================  =================  ==============  ==============
+``idx_*``          input assembler    380 ps          347 ps
+``disp<c>_*``      core c             476 ps          435 ps
+``ret<c>_*``       core c             476 ps          435 ps
+``tile_*``         tiler              430 ps          393 ps
+``scan_*``, func   test access        476 ps          435 ps
+``scan_*``, shift  test access        4 ns            4 ns
+=================  =================  ==============  ==============
+
+The budgets count from the mean clock arrival as in `Port budgets`_, and
+each holds for the GWD's inputs and outputs alike. They are the 1.05 GHz
+grade's scaled to the shorter period and rounded up, so each neighbour keeps
+its share of the cycle (Phuket-GWD specification, Speed grades). On a core
+link the core has 435 ps of each crossing and the GWD keeps 434 ps, so each
+crossing still takes one cycle. A neighbour that was closed against the
+1.05 GHz grade's budgets must be closed again against these. ``tile_valid``
+may now reach its pin as late as 476 ps (869 - 393) after the clock, so
+``tile_ready`` must still come from the tiler's own state.
+
+The outline of 274.320 x 205.740 um, the pins, their edges and their order
+are release 1.0's, as given in `Pins`_ and the generated pin list, so the
+cores and the tiler keep the pin order that they adopted. The clock targets
+are also unchanged, with an insertion delay of at most 380 ps, skew within
+60 ps and the same uncertainties, because the cores and the tiler of the
+faster part build their trees to the same figures. The chip must deliver
+``gpu_clk`` in phase as in `Clock`_, at 0.869 ns in mode func and 10 ns in
+mode shift.
+
+The IR analysis of the speed grade counts 3.3 mW for each 256x64 macro and
+1.65 mW for each smaller one, and holds the drop within 3% per rail. Scan
+and reset are as in `Test`_ and `Reset`_, with 16 chains shifted at
+100 MHz.
+
+The measured figures and the hand-off views in this document belong to
+releases 1.0 to 1.2, and that includes the mean clock arrival to which the
+neighbours build. The speed grade's layout is measured on its own, and its
+figures, the mean arrival among them, follow in its run records with its
+hand-off views.
+
 What the block needs from the chip
 ----------------------------------
 
@@ -530,3 +582,5 @@ What the block needs from the chip
   at least as strongly as a ``BUFx2_ASAP7_75t_L`` and load each output with
   at most 4 fF.
 * ``scan_en`` held at 0 outside test.
+* For the 1.15 GHz grade, ``gpu_clk`` at 0.869 ns in mode func and
+  neighbours that meet that grade's budgets.

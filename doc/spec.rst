@@ -11,8 +11,10 @@ bit per slot lets the injector release each primitive to the tiler, in API
 order, as soon as its three vertices are in.
 
 The block is built flat in ASAP7, with one clock, 42 SRAM macros and about
-72,000 cells. What is seen at the ports is given in Phuket-GWD interface, and
-the layout in Phuket-GWD floorplan.
+72,000 cells. It comes in two speed grades, 1.05 GHz and 1.15 GHz, with the
+same function, outline and pins (see `Speed grades`_). What is seen at the
+ports is given in Phuket-GWD interface, and the layout in Phuket-GWD
+floorplan.
 
 ::
 
@@ -399,7 +401,8 @@ Credit loops
 
 Each external crossing takes one cycle, because the output and input budgets
 of the core links add up to the period and the cores build their trees to
-the same insertion delay (see `Clocking`_).
+the same insertion delay (see `Clocking`_). The 1.15 GHz grade splits its
+period so that this holds as well (see `Speed grades`_).
 
 A return credit goes around a loop of six registers before the buffer it
 freed can be used again. Take a beat that leaves port c's FIFO in cycle 0.
@@ -654,6 +657,9 @@ setup corner                     SS, 0.63 V, 100 C   SS, 0.63 V, 100 C
 hold corners                     SS and FF           SS and FF
 ===============================  ==================  ==================
 
+The table gives the 1.05 GHz grade. The 1.15 GHz grade's func period is in
+`Speed grades`_, and every other item of the table holds for both grades.
+
 Port budgets are external delays counted from the mean clock arrival at the
 registers.
 
@@ -671,6 +677,9 @@ ports               input         output
 430 ps budget and the uncertainty, about 490 ps remain for its buffer tree
 to the 513 load enables of the output register and ``tile_valid``, and to the
 fetch-queue pop.
+
+These are the budgets of the 1.05 GHz grade. The 1.15 GHz grade's budgets,
+and what they leave for the ``tile_ready`` tree, are in `Speed grades`_.
 
 The clock tree is rooted at the die centre, fed from the ``gpu_clk`` pin at
 the north centre. Its insertion delay must stay within 380 ps and its skew
@@ -702,7 +711,8 @@ Power
 
 The macros have no power data of their own. For the IR analysis each
 256x64 macro counts 3 mW and each smaller macro 1.5 mW at full load, 87 mW
-for the 42. The kit's placeholder Liberty views of the macros also charge
+for the 42. The 1.15 GHz grade counts more for each macro (see `Speed
+grades`_). The kit's placeholder Liberty views of the macros also charge
 1.35 pJ at each clock edge, whatever the macro size, and sign-off adds the
 figures above to those energies. On the workload, with the macro clocks
 gated, the Liberty energies come to about 45 mW, so sign-off's power and IR
@@ -742,6 +752,99 @@ at 1.05 GHz must launch and capture on two functional edges after
 ``make report-scan-en`` from that layout with the SPEF of ``make handoff``.
 
 .. include:: scan_en.rst
+
+Speed grades
+------------
+
+The block comes in two speed grades. Releases 1.0 to 1.2 are the 1.05 GHz
+grade. Release 2.0 adds a 1.15 GHz grade for the faster part of the GPU,
+with release 1.2's function (the rotating tie-break, and the credit counted
+from the cycle after the restart answer). It is its own layout, built from
+release 1.2's RTL, which is release 1.0's frozen RTL with the patches of
+releases 1.1 and 1.2 applied. Both grades have the same cycle behaviour at
+every port, so every cycle table in this specification holds for both, and
+so do the latencies, the credit loops and the reset and restart lengths.
+They also share the outline of 274.320 x 205.740 um (see `RTL freeze`_), the
+pins with their edges and their order, and the limits of `Verification`_.
+A chip can therefore take either grade in the same place.
+
+========================================  ============================  ================================
+item                                      1.05 GHz grade                1.15 GHz grade
+========================================  ============================  ================================
+releases                                  1.0, 1.1 and 1.2              2.0
+sign-off configuration                    ``gwd``, ``gwd_rotate`` and   ``gwd_fast``
+                                          ``gwd_credit``
+period and budgets                        constraints/grade_1g05.sdc    constraints/grade_1g15.sdc
+mode constraints                          constraints/gwd_func.sdc and  constraints/gwd_fast_func.sdc
+                                          gwd_shift.sdc                 and gwd_fast_shift.sdc
+period, func                              0.952 ns                      0.869 ns
+period, shift                             10 ns                         10 ns
+setup and hold uncertainty                30 ps and 8 ps                30 ps and 8 ps
+``idx_*`` budget                          380 ps                        347 ps
+``disp*`` and ``ret*`` budgets            476 ps                        435 ps
+``tile_*`` budget                         430 ps                        393 ps
+``scan_*`` in func, ``gpu_rst_n`` wire    476 ps                        435 ps
+``scan_*`` in shift                       4 ns                          4 ns
+left for the ``tile_ready`` tree          492 ps                        446 ps
+clock insertion delay and skew            at most 380 ps, within 60 ps  at most 380 ps, within 60 ps
+256x64 macro at full load                 3.0 mW                        3.3 mW
+smaller macro at full load                1.5 mW                        1.65 mW
+42 macros at full load                    87 mW                         95.7 mW
+static IR drop                            within 3% per rail            within 3% per rail
+SLVT cells                                at most 32%                   at most 32%
+hold at FF, our own aim                   at least +10 ps               at least +10 ps
+========================================  ============================  ================================
+
+The grade file sets the period and the budgets, and each mode file reads it
+before the constraints that both grades share. The limits of ``gwd_fast``
+are in signoff/gwd_fast.limits.toml.
+
+Each func period is the grade's clock period rounded down to a whole
+picosecond. For 1.05 GHz that is 952.38 ps, which gives 952 ps, and for
+1.15 GHz it is 869.57 ps, which gives 869 ps. Rounding down keeps each grade
+at or just above its clock (1.0504 GHz and 1.1507 GHz). Note that rounding
+to the nearest picosecond would give 870 ps for the faster grade, which is
+1.1494 GHz and short of 1.15 GHz. The 1.05 GHz grade's 952 ps comes out the
+same under either rule.
+
+Every neighbour keeps its share of the period. Each budget of the 1.05 GHz
+grade is scaled by 869/952 and rounded up to a whole picosecond. The input
+assembler's 380 ps becomes 346.9 ps and then 347 ps (40% of the period),
+the core links' 476 ps becomes 434.5 ps and then 435 ps (50%), and the
+tiler's 430 ps becomes 392.5 ps and then 393 ps (45%). Rounding up gives
+the fraction to the neighbour, and the GWD closes its own side against what
+remains. On a core link the core has 435 ps of each crossing and the GWD
+keeps 434 ps, which together make one period, so each crossing still takes
+one cycle. The scan ports in mode func and the wire from ``gpu_rst_n`` to
+the first synchronizer stage are bounded to half a period, which is
+434.5 ps rounded up to 435 ps. After the tiler's 393 ps and the 30 ps setup
+uncertainty, 446 ps remain for the ``tile_ready`` tree.
+
+The macros' power at full load scales linearly with the clock. We scale it
+by 1.15/1.05 and round it up to the next 0.05 mW, so each 256x64 macro goes
+from 3.0 mW to 3.29 mW and counts 3.3 mW, and each smaller macro goes from
+1.5 mW to 1.64 mW and counts 1.65 mW. The 42 macros then count 95.7 mW
+(16 x 3.3 mW and 26 x 1.65 mW), and the static drop must still stay within
+3% per rail.
+
+The SLVT limit is 32% of cells in both grades. Release 1.2 of the 1.05 GHz
+grade uses 4.70% (``make signoff`` on commit 604e48e), which leaves the
+faster grade room for SLVT cells within the same limit. Hold at FF
+must be met in both grades, and we aim for at least +10 ps at FF as margin
+for the chip's flat timing.
+
+Scan shift stays at 100 MHz in both grades. The bounds on when ``scan_en``
+may change (see `Scan`_) were derived from the tree of release 1.0's layout,
+so they must be checked again on the faster grade's own tree. At 1.15 GHz,
+too, an at-speed capture launches and captures on two functional edges
+after ``scan_en`` has settled at 0.
+
+The 1.15 GHz grade is checked as release 1.2 is, with full scan on 16
+chains, clock gating, the four-state reset check, the proofs that the
+synthesized and the routed netlists equal the RTL, the workload and latency
+runs, and the rotate and credit runs of `Verification`_. This section gives
+the grade's targets. The figures measured on its layout are in its run
+records.
 
 Verification
 ------------
