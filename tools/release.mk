@@ -1,6 +1,6 @@
 # Releases 1.1 and 1.2: synthesis of each patched RTL (gatesyn) and its proofs (eqcheck)
 #
-# make R-synth, R-equiv, R-equiv-final   for R = rotate or credit
+# make R-synth, R-equiv, R-equiv-final, R-equiv-final-fails   for R = rotate or credit
 
 # The ECO's routed netlist is proved against the patched synthesis, netlist to netlist. With make
 # R-equiv this proves the routed netlist equal to the patched RTL. Against the RTL directly, with the
@@ -37,7 +37,7 @@ endef
 define release-tools
 $(1)_RTL = $$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$($(1)_DESIGN)"))["files"]))')
 
-.PHONY: $(2)-synth $(2)-equiv $(2)-equiv-final
+.PHONY: $(2)-synth $(2)-equiv $(2)-equiv-final $(2)-equiv-final-fails
 
 $(2)-synth: $($(1)_SYNTH_NETLIST)
 
@@ -65,28 +65,17 @@ $(2)-equiv-final:
 	$(call release-equiv-job,$(1),$($(1)_EQUIV_DIR),candidate.v)
 	@cd "$$$$(realpath $($(1)_EQUIV_DIR))" && { eqcheck --config inputs/equiv.yaml > result/eqcheck.out 2>&1; status=$$$$?; \
 	  tail -1 result/eqcheck.out; exit $$$$status; }
+
+# Bad case: the ECO's routed netlist with the planted inverter of tools/tools.mk, in the same job
+$(2)-equiv-final-fails:
+	$(call release-equiv-inputs,$(1),$($(1)_EQUIV_DIR)-bad)
+	$$(call equiv-break,$($(1)_EQUIV_DIR)-bad/inputs/candidate.v,$($(1)_EQUIV_DIR)-bad/inputs/bad.v)
+	$(call release-equiv-job,$(1),$($(1)_EQUIV_DIR)-bad,bad.v)
+	$$(call equiv-bad-run,$($(1)_EQUIV_DIR)-bad,$(2)-equiv-final-fails)
+	@echo "equivalence check rejects the ECO's routed netlist with the planted inverter (not equivalent), as expected"
 endef
 $(eval $(call release-tools,ROTATE,rotate))
 $(eval $(call release-tools,CREDIT,credit))
-
-# The first XOR2 of the copied cones, in a copy of the routed netlist, becomes an XNOR2, and the check
-# must not pass. The same inputs gave exit 1 (not equivalent) on one run and exit 2 on another, on a
-# loaded machine, with the difference found under a pairing of registers that the names did not
-# give. Only exit 0 passes the check, so either stands as a rejection, and the log says which.
-.PHONY: rotate-equiv-final-fails
-
-rotate-equiv-final-fails:
-	$(call release-equiv-inputs,ROTATE,$(ROTATE_EQUIV_DIR)-bad)
-	$(PYTHON) tools/equiv_break.py $(ROTATE_EQUIV_DIR)-bad/inputs/candidate.v --out $(ROTATE_EQUIV_DIR)-bad/inputs/bad.v \
-	  --instance $$(grep -m 1 -oE '^ *XOR2x[0-9]+_ASAP7_75t_[A-Z]+ +eco_[0-9]+' $(ROTATE_EQUIV_DIR)-bad/inputs/candidate.v | awk '{print $$2}')
-	$(call release-equiv-job,ROTATE,$(ROTATE_EQUIV_DIR)-bad,bad.v)
-	@cd "$$(realpath $(ROTATE_EQUIV_DIR)-bad)" && { eqcheck --config inputs/equiv.yaml > result/eqcheck.out 2>&1; status=$$?; \
-	  tail -1 result/eqcheck.out; \
-	  case $$status in \
-	    1) echo "equivalence check rejects the ECO's routed netlist with one gate changed (not equivalent), as expected";; \
-	    2) echo "equivalence check does not pass the ECO's routed netlist with one gate changed (no answer, exit 2)";; \
-	    *) echo "rotate-equiv-final-fails: the changed netlist gave exit $$status"; exit 1;; \
-	  esac; }
 
 # Tests first: the patched bench's rotate run against release 1.0's RTL must fail on the tie rule,
 # and against the patched RTL it must pass (its files as the unit-wrap bench lists them).
