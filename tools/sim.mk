@@ -1,7 +1,7 @@
 # Unit benches in Poppy: make unit, or one of unit-return, unit-inject, unit-wrap
 
 POPPY ?= poppy
-SIM_DIR := build/sim
+SIM_DIR ?= $(BUILD)/sim
 SIM_SEED ?= 1
 SIM_FLAGS := --timescale 1ns/1ps --threads 1 --build-threads 2
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

@@ -3,6 +3,10 @@
 OPENROAD_EXE ?= $(shell command -v laypnr)
 export OPENROAD_EXE
 
+# Commands of the layout tool that the flow's scripts call through a procedure (net layer ranges)
+GWD_TOOL_HOOK_FILES := tools/hooks/layout.tcl
+export GWD_TOOL_HOOKS := $(abspath $(GWD_TOOL_HOOK_FILES))
+
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/gwd.v
 # The grade's RTL: the frozen files, or for the speed grade their patched copy in SYNTH_SOURCE
@@ -89,13 +93,29 @@ equiv-final:
 	@cd "$$(realpath $(EQUIV_FINAL_DIR))" && { eqcheck --config inputs/equiv.yaml > result/eqcheck.out 2>&1; status=$$?; \
 	  tail -1 result/eqcheck.out; exit $$status; }
 
-# One XOR2 of a copy of the routed netlist becomes an XNOR2. Only exit 1 (not equivalent) counts,
-# because no answer (2) or a refused input would not show that the check finds a fault.
+# Bad cases of the routed proofs
+# The copy gets an inverter before the data pin of the register behind EQUIV_BAD_PORT. The port then
+# differs from the first cycles after reset whatever the inputs, so the good run's job settles it
+# within a few frames. An XOR2 turned XNOR2 in a counter's cone, the bad case before, reached a port
+# only hundreds of frames on, and ended with no answer (exit 2) for the injector's primitive count
+# and, on a loaded machine, for the dispatcher's outstanding count.
+EQUIV_BAD_PORT := disp0_valid
+EQUIV_BAD_INVERTER := INVx1_ASAP7_75t_R
+
+# copy $(2) of netlist $(1) with the planted inverter
+equiv-break = $(PYTHON) tools/equiv_break.py $(1) --port $(EQUIV_BAD_PORT) --inverter $(EQUIV_BAD_INVERTER) --out $(2)
+
+# eqcheck on the bad case in folder $(1), for target $(2). Only exit 1 (not equivalent) counts,
+# because no answer (2) or a refused input shows nothing of what the check finds.
+define equiv-bad-run
+	@cd "$$(realpath $(1))" && { eqcheck --config inputs/equiv.yaml > result/eqcheck.out 2>&1; status=$$?; \
+	  grep -m 1 'Found difference' result/eqcheck.out; tail -1 result/eqcheck.out; \
+	  if [ $$status -ne 1 ]; then echo "$(2): the changed netlist gave exit $$status, not 1 (not equivalent)"; exit 1; fi; }
+endef
+
 equiv-final-fails:
 	$(call equiv-final-inputs,$(EQUIV_FINAL_DIR)-bad)
-	$(PYTHON) tools/equiv_break.py $(EQUIV_FINAL_DIR)-bad/inputs/gwd_final.v --out $(EQUIV_FINAL_DIR)-bad/inputs/gwd_bad.v
+	$(call equiv-break,$(EQUIV_FINAL_DIR)-bad/inputs/gwd_final.v,$(EQUIV_FINAL_DIR)-bad/inputs/gwd_bad.v)
 	$(call equiv-final-job,$(EQUIV_FINAL_DIR)-bad,gwd_bad.v)
-	@cd "$$(realpath $(EQUIV_FINAL_DIR)-bad)" && { eqcheck --config inputs/equiv.yaml > result/eqcheck.out 2>&1; status=$$?; \
-	  tail -1 result/eqcheck.out; \
-	  if [ $$status -ne 1 ]; then echo "equiv-final-fails: the changed netlist gave exit $$status, not 1"; exit 1; fi; }
-	@echo "equivalence check rejects the routed netlist with one gate changed, as expected"
+	$(call equiv-bad-run,$(EQUIV_FINAL_DIR)-bad,equiv-final-fails)
+	@echo "equivalence check rejects the routed netlist with the planted inverter (not equivalent), as expected"
