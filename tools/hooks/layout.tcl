@@ -6,7 +6,3 @@ proc gwd_net_layers { nets bottom top } {
   set_net_routing -layers $bottom-$top [get_nets $nets]
 }
 
-# A standing clock tree evened out to a skew bound, judged by skew rather than by slack.
-proc gwd_even_clock_tree { max_skew } {
-  repair_clock_tree -max_skew $max_skew -judge_by skew
-}
