@@ -13,8 +13,10 @@
 #                      routed database (flow/release.mk)
 # make credit          release 1.2: the credit pulse after the restart answer counted and the tie
 #                      flops on the scan chains, an ECO on release 1.1's routed database
-# make signoff         from a clean checkout to GDS and the views of the three releases, sign-off in
-#                      full and the own checks of each, outside CI
+# make signoff         from a clean checkout to GDS and the views of the three releases and the speed
+#                      grade, sign-off in full and the own checks of each, outside CI
+# make GRADE=fast ...  any target of the flow, checks, reports and hand-off on the 1.15 GHz speed
+#                      grade (release 2.0), in build/fast
 
 SHELL := /bin/bash
 ROOT := $(CURDIR)
@@ -28,20 +30,29 @@ GRADE ?= base
 ifeq ($(GRADE),fast)
 BUILD := build/fast
 SIGNOFF_CONFIG := signoff/gwd_fast.toml
+CHECK_LIMITS := signoff/gwd_fast.limits.toml
 SDC_PREFIX := constraints/gwd_fast_
 GRADE_SDC := constraints/grade_1g15.sdc
 FLOW_CONFIG_FILES := flow/config.mk flow/config_fast.mk
+GRADE_PLACE_INPUTS = flow/bus_stations.tcl flow/bus_stations.tsv flow/resize_pre_fast.tcl flow/bus_layers.tcl \
+  flow/buses.tsv $(GWD_TOOL_HOOK_FILES)
 # release 1.2's patched RTL with the grade's period, made by make grade-source (flow/grade.mk)
 SYNTH_SOURCE := $(BUILD)/src/
 GRADE_PERIOD_NS := 0.869
 # Synthesis aims 15 ps under the period, as the 1.05 GHz grade does
 SYNTH_AIM := 0.854
+# the grade's bus table and scan_en table beside the 1.05 GHz grade's, its pin list in the hand-off
+REPORT_BUSPLAN := doc/busplan_fast.rst
+REPORT_SCAN_EN := doc/scan_en_fast.rst
+REPORT_PINS := $(BUILD)/handoff/pins.csv
 else ifeq ($(GRADE),base)
 BUILD := build
 SIGNOFF_CONFIG := signoff/gwd.toml
+CHECK_LIMITS := signoff/gwd.limits.toml
 SDC_PREFIX := constraints/gwd_
 GRADE_SDC := constraints/grade_1g05.sdc
 FLOW_CONFIG_FILES := flow/config.mk
+GRADE_PLACE_INPUTS :=
 SYNTH_SOURCE :=
 GRADE_PERIOD_NS := 0.952
 SYNTH_AIM := 0.937
@@ -116,14 +127,15 @@ base-checks:
 	exit $$status
 
 # From a clean checkout: synthesis, the flow to GDS, the ECOs of releases 1.1 and 1.2 on it, the
-# hand-off views, sign-off in full and the own checks of every release
+# speed grade's own layout, the hand-off views, sign-off in full and the own checks of every layout
 # A sign-off run of this block holds 10 to 14 GB, and three side by side ran out of memory, so
-# release 1.0 and release 1.2 run together and release 1.1 after them, each with its log in
-# build/signoff. Every own check runs even when sign-off or an earlier check fails, and the target
-# fails if any does.
+# release 1.0 and release 1.2 run together, then release 1.1 and the speed grade, each with its log
+# in build/signoff. Every own check runs even when sign-off or an earlier check fails, and the
+# target fails if any does.
 signoff:
 	$(MAKE) synth equiv final equiv-final handoff
 	$(MAKE) rotate-equiv rotate-equiv-final credit-equiv credit-equiv-final
+	$(MAKE) GRADE=fast grade-source synth equiv final equiv-final handoff grade-handoff-compare
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/full \
@@ -135,7 +147,10 @@ signoff:
 	for job in $$base $$credit; do wait $$job || status=1; done; \
 	signoff run signoff/gwd_rotate.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/rotate \
 	  > $(BUILD)/signoff/rotate.log 2>&1 & rotate=$$!; \
+	signoff run signoff/gwd_fast.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/fast \
+	  > $(BUILD)/signoff/fast.log 2>&1 & fast=$$!; \
 	$(MAKE) rotate-checks || status=1; \
-	wait $$rotate || status=1; \
-	for log in full credit rotate; do echo "== sign-off $$log"; tail -n 3 $(BUILD)/signoff/$$log.log; done; \
+	$(MAKE) GRADE=fast grade-checks || status=1; \
+	for job in $$rotate $$fast; do wait $$job || status=1; done; \
+	for log in full credit rotate fast; do echo "== sign-off $$log"; tail -n 3 $(BUILD)/signoff/$$log.log; done; \
 	exit $$status

@@ -59,11 +59,20 @@ set row_height [[$first_master getSite] getHeight]
 # registers are near the mean, so the macro sits one stage below the same
 # branch point as those registers. A micron of distance is weighed like
 # 0.5 ps of arrival.
+#
+# With GWD_MACRO_FEED_LIMIT above 0, a feed net takes at most that many macro
+# stages. Left open, one feed in the north band took all 16 tag gates and
+# four bank gates (88 fF), and its slow edge put 100 ps on a subtree below it.
 proc macro_feed { pin_x pin_y } {
-  upvar leaf_buffers leaf_buffers target target dbu dbu block block
+  upvar leaf_buffers leaf_buffers target target dbu dbu block block feed_counts feed_counts
+  set limit [expr { [info exists ::env(GWD_MACRO_FEED_LIMIT)] ? $::env(GWD_MACRO_FEED_LIMIT) : 0 }]
   set best ""
   set best_cost 1e30
   dict for {leaf place} $leaf_buffers {
+    set feed [[[[$block findInst $leaf] findITerm A] getNet] getName]
+    if { $limit > 0 && [dict exists $feed_counts $feed] && [dict get $feed_counts $feed] >= $limit } {
+      continue
+    }
     lassign $place x y mean
     set cost [expr { 0.5 * (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) + abs($mean - $target) }]
     if { $cost < $best_cost } {
@@ -71,7 +80,9 @@ proc macro_feed { pin_x pin_y } {
       set best_cost $cost
     }
   }
-  return [[[$block findInst $best] findITerm A] getNet]
+  set feed [[[$block findInst $best] findITerm A] getNet]
+  dict incr feed_counts [$feed getName]
+  return $feed
 }
 
 # The stage is the macro's own clock gate, or for an ungated macro a clock
@@ -80,6 +91,7 @@ proc macro_feed { pin_x pin_y } {
 # limit. An entry of stages is {instance, input pin, macro, macro pin, sizes}.
 set stages {}
 set buffer_count 0
+set feed_counts [dict create]
 foreach entry $::gwd_macro_clock_pins {
   lassign $entry macro_name macro_pin inst_name pin_name
   set macro [$block findInst $macro_name]
@@ -148,8 +160,42 @@ proc size_macro_stages { stages target } {
   return $late
 }
 
-# A macro still late at the best size moves its feed one tree level up
+# A macro still late at the best size moves its feed one tree level up, where that net has room
+set feed_limit [expr { [info exists ::env(GWD_MACRO_FEED_LIMIT)] ? $::env(GWD_MACRO_FEED_LIMIT) : 0 }]
 set late [size_macro_stages $stages $target]
+
+# Where the upper feed is full, the nearest upper feed with room within GWD_MACRO_FEED_REACH um:
+# the input nets of the drivers of the leaf buffers' feeds, each placed at its driver
+set upper_places [dict create]
+dict for {leaf place} $leaf_buffers {
+  foreach iterm [[[[$block findInst $leaf] findITerm A] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set upper [[[$iterm getInst] findITerm A] getNet]
+      if { $upper != "NULL" && ![string match clock_trunk* [$upper getName]] } {
+        dict set upper_places [$upper getName] [iterm_centre $iterm]
+      }
+    }
+  }
+}
+proc upper_feed { place } {
+  upvar upper_places upper_places feed_counts feed_counts feed_limit feed_limit block block
+  lassign $place pin_x pin_y
+  set best NULL
+  set best_distance 1e30
+  set reach [expr { $::env(GWD_MACRO_FEED_REACH) * [$block getDbUnitsPerMicron] }]
+  dict for {name driver} $upper_places {
+    if { [dict exists $feed_counts $name] && [dict get $feed_counts $name] >= $feed_limit } {
+      continue
+    }
+    lassign $driver x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $distance < $best_distance && $distance <= $reach } {
+      set best [$block findNet $name]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 foreach stage $late {
   lassign $stage inst pin macro
   set input [$inst findITerm $pin]
@@ -160,11 +206,42 @@ foreach stage $late {
       set parent_input [[$iterm getInst] findITerm A]
     }
   }
-  if { $parent_input != "NULL" && ![string match clock_trunk* [[$parent_input getNet] getName]] } {
-    $input disconnect
-    $input connect [$parent_input getNet]
-    puts "cts_post: [$macro getName] fed one level up from [[$parent_input getNet] getName]"
+  if { $parent_input == "NULL" || [string match clock_trunk* [[$parent_input getNet] getName]] } {
+    continue
   }
+  set parent_net [$parent_input getNet]
+  set parent_name [$parent_net getName]
+  if { $feed_limit > 0 && [dict exists $feed_counts $parent_name] && [dict get $feed_counts $parent_name] >= $feed_limit } {
+    set parent_net [upper_feed [iterm_centre [$macro findITerm [lindex $stage 3]]]]
+    if { $parent_net == "NULL" } {
+      puts "cts_post: [$macro getName] stays on [$feed getName], every upper feed holds $feed_limit macro stages"
+      continue
+    }
+    set parent_name [$parent_net getName]
+  }
+  $input disconnect
+  $input connect $parent_net
+  dict incr feed_counts [$feed getName] -1
+  dict incr feed_counts $parent_name
+  puts "cts_post: [$macro getName] fed one level up from $parent_name"
+}
+
+# The tree builder sized each buffer for its registers alone. With GWD_MACRO_FEED_DRIVER set, every
+# buffer that drives macro stages takes that cell: a BUFx4 that took four tag gates on top of its
+# registers made its whole subtree 40 ps late.
+if { [info exists ::env(GWD_MACRO_FEED_DRIVER)] } {
+  set driver_master [[ord::get_db] findMaster $::env(GWD_MACRO_FEED_DRIVER)]
+  set upsized 0
+  foreach stage $stages {
+    foreach iterm [[[[lindex $stage 0] findITerm [lindex $stage 1]] getNet] getITerms] {
+      set driver [$iterm getInst]
+      if { [$iterm isOutputSignal] && [string match clkbuf* [$driver getName]] && [$driver getMaster] != $driver_master } {
+        $driver swapMaster $driver_master
+        incr upsized
+      }
+    }
+  }
+  puts "cts_post: $upsized drivers of macro feeds now $::env(GWD_MACRO_FEED_DRIVER)"
 }
 if { [llength $late] > 0 } {
   size_macro_stages $late $target

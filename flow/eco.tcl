@@ -130,6 +130,15 @@ note "routing  no router violation, outline, macros and pins unchanged"
 extract_both $out.spef
 slack_summary after
 note "after   endpoints under the hold margin of $hold_margin ps at fast: [count_hold_below $hold_margin]"
+
+# Vt plan, where the grade sets one: the swaps keep every outline and pin, so the wires stay
+if { [info exists ::env(GWD_VT_PLAN_SLACK)] } {
+  source $::env(GWD_FLOW)/vt_plan.tcl
+  lassign [vt_plan $reports\_vt.tsv] to_lvt kept cells
+  note [format "vt plan  %d SLVT cells to LVT, %d of %d cells SLVT (%.2f%%), each in the clock tree or a cone under %s ps" \
+    $to_lvt $kept $cells [expr { 100.0 * $kept / $cells }] $::env(GWD_VT_PLAN_SLACK)]
+  slack_summary "vt plan"
+}
 report_checks -path_delay min -corner fast -group_path_count 5 -format end > $reports\_hold.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -format end > $reports\_setup.rpt
 close $report

@@ -29,7 +29,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 FLOW_CONSTRAINTS := $(CONSTRAINT_FILES)
 FLOORPLAN_INPUTS := $(GWD_NETLIST) $(GWD_SDC) $(FLOW_CONSTRAINTS) $(FLOW_CONFIG_FILES) flow/outline.tcl flow/scan_cells.tcl \
   flow/scan_insert.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_ties.tcl
-PLACE_INPUTS := $(FLOW_CONFIG_FILES) flow/scan_stitch.tcl flow/resize_pre.tcl
+PLACE_INPUTS := $(FLOW_CONFIG_FILES) flow/scan_stitch.tcl flow/resize_pre.tcl $(GRADE_PLACE_INPUTS)
 
 .PHONY: floorplan place picture check-floorplan check-floorplan-fails flow-force
 

@@ -47,9 +47,11 @@ endef
 $(eval $(call release-handoff,ROTATE,rotate))
 $(eval $(call release-handoff,CREDIT,credit))
 
-# make handoff builds every release's views
+# make handoff builds every release's views; the speed grade has its own layout and no ECO release
 ifndef RELEASE_HANDOFF_INNER
+ifeq ($(GRADE),base)
 handoff: rotate-handoff credit-handoff
+endif
 endif
 
 # Bad cases: release 1.0's abstract against a copy of itself with one signal pin moved by 48 nm,

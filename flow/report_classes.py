@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Table of the failing setup endpoints by class, from report_classes.tcl's results."""
+"""Table of the setup endpoints under a slack bound by class, from report_classes.tcl's results."""
 
 import argparse
 import collections
@@ -9,6 +9,7 @@ import sys
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--results", required=True)
 parser.add_argument("--stage", required=True, help="the layout stage that was timed, for the title")
+parser.add_argument("--slack-max", type=float, default=0.0, help="the slack bound of the listed endpoints, ps")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -24,7 +25,7 @@ for slack, name, start, end, cells in rows:
     classes[name].append((float(slack), start, end, int(cells)))
 
 table = [
-    f"Failing setup endpoints of mode func at SS, {args.stage} ({len(rows)} endpoints)",
+    f"Setup endpoints of mode func at SS under {args.slack_max:g} ps of slack, {args.stage} ({len(rows)} endpoints)",
     "",
     ".. list-table::",
     "   :header-rows: 1",

@@ -1,8 +1,9 @@
-# Failing setup endpoints of mode func, sorted into the classes of the speed grade's closure
+# Setup endpoints of mode func under a slack bound, sorted into the classes of the speed grade's closure
 
 source [file join [file dirname [info script]] .. checks load.tcl]
 
 set limit [need_env REPORT_ENDPOINTS]
+set bound [need_env REPORT_SLACK_MAX]
 set ::clock_tree_built 1
 read_sdc [need_file [need_env CHECK_SDC]]
 # Before the clock tree the clock is ideal, since the sign-off helper propagates it.
@@ -67,7 +68,7 @@ proc path_class {start end} {
   return "internal, [lindex [split $start .] 0]"
 }
 
-set paths [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+set paths [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max $bound -sort_by_slack]
 set output [open [need_env REPORT_RESULTS] w]
 puts $output [join {slack class start end cells} "\t"]
 set count 0
@@ -85,4 +86,4 @@ close $output
 if {$count >= $limit} {
   puts "note: the list stops at $limit endpoints"
 }
-puts "func setup: $count failing endpoints in [need_env REPORT_RESULTS]"
+puts "func setup: $count endpoints under $bound ps in [need_env REPORT_RESULTS]"

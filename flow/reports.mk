@@ -107,13 +107,14 @@ report-scan-en: report-inputs
 	  --commit "$(REPORT_COMMIT)" --out $(REPORT_SCAN_EN)
 	@echo "scan_en table: $(REPORT_SCAN_EN)"
 
-# Failing setup endpoints of mode func at SS by class, on any stage's DEF: the placed layout with
-# parasitics estimated from placement by default, or a routed one with its SPEF
+# Setup endpoints of mode func at SS under a slack bound by class, on any stage's DEF: the placed
+# layout with parasitics estimated from placement by default, or a routed one with its SPEF
 REPORT_CLASSES_DEF ?= $(PLACED_DEF)
 REPORT_CLASSES_SPEF ?= placement
 REPORT_CLASSES_STAGE ?= placement
 REPORT_CLASSES_OUT ?= $(REPORT_OUT)/classes_$(REPORT_CLASSES_STAGE)
 REPORT_ENDPOINTS ?= 20000
+REPORT_SLACK_MAX ?= 0
 
 report-classes: export CHECK_LEFS := $(CHECK_LEFS)
 report-classes: export CHECK_RC_TCL := $(CHECK_PLATFORM)/setRC.tcl
@@ -123,11 +124,11 @@ report-classes: export CHECK_LIBS_SS := $(call check-corner-libs,SS)
 report-classes:
 	@mkdir -p $(REPORT_OUT)
 	env CHECK_CORNERS=SS CHECK_DEF=$(REPORT_CLASSES_DEF) CHECK_SPEF=$(REPORT_CLASSES_SPEF) CHECK_SDC=$(SDC_PREFIX)func.sdc \
-	  REPORT_BUSES=$(REPORT_BUSES) REPORT_ENDPOINTS=$(REPORT_ENDPOINTS) REPORT_RESULTS=$(REPORT_CLASSES_OUT).tsv \
+	  REPORT_BUSES=$(REPORT_BUSES) REPORT_ENDPOINTS=$(REPORT_ENDPOINTS) REPORT_SLACK_MAX=$(REPORT_SLACK_MAX) REPORT_RESULTS=$(REPORT_CLASSES_OUT).tsv \
 	  $(REPORT_TOOL) flow/report_classes.tcl > $(REPORT_CLASSES_OUT).log 2>&1 \
 	  || { tail -5 $(REPORT_CLASSES_OUT).log; echo "report_classes.tcl failed, see $(REPORT_CLASSES_OUT).log"; exit 1; }
 	$(PYTHON) flow/report_classes.py --results $(REPORT_CLASSES_OUT).tsv --stage "$(REPORT_CLASSES_STAGE)" \
-	  --out $(REPORT_CLASSES_OUT).rst
+	  --slack-max $(REPORT_SLACK_MAX) --out $(REPORT_CLASSES_OUT).rst
 
 # Bad cases
 # Each generator must stop with an error on its bad input and print the message that expected
