@@ -535,7 +535,8 @@ def check_scan(report, design, config, pins_by_master):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append",
+                        help="layout settings; a later file overrides an earlier one")
     parser.add_argument("--lef", required=True, help="LEF files, separated by spaces")
     parser.add_argument("--floorplan", required=True, help="DEF written after the floorplan")
     parser.add_argument("--placed", required=True, help="DEF written after placement or routing")
@@ -550,12 +551,14 @@ def main():
         os.remove(args.results)
 
     report = Report()
-    config = read_config(args.config)
+    config = {}
+    for path in args.config:
+        config.update(read_config(path))
     sizes, pins_by_master, layers = read_lefs(args.lef.split())
     missing = [key for key in ("GWD_UTILIZATION", "GWD_CORE_MARGIN", "GWD_MACRO_HALO", "GWD_SCAN_CHAINS",
                                "MAX_ROUTING_LAYER") if key not in config]
     if missing:
-        report.rule("config", False, f"{args.config} does not set {', '.join(missing)}")
+        report.rule("config", False, f"{' and '.join(args.config)} do not set {', '.join(missing)}")
     else:
         floorplan = read_def(args.floorplan)
         print(f"floorplan {args.floorplan}")
