@@ -285,8 +285,9 @@ Holding the plan in a new layout
 
 Release 1.1 keeps the layout above as it is. A derivative that starts a new
 layout should hold the stations and layers by construction rather than
-leave them to the placer and the router. Nothing in this section has been
-tried on the block yet.
+leave them to the placer and the router. The 1.15 GHz speed grade tried
+this section (see `The speed grade's bus plan`_ below), and the table after
+the list records the plan as it was written before that.
 
 The installed OpenROAD (26Q2) gives these handles.
 
@@ -416,6 +417,29 @@ A bank's 106 write flops and 9 read flops take about 42 um2, so a box of
 
 The index input, ``tile_ready``, the ready checks and the tiler output keep
 their runs under 100 um and need none of this.
+
+The speed grade's bus plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.15 GHz grade keeps this floorplan and holds part of the plan. Its
+pin registers of every link stand in the outer half of their edge strip
+beside their pins, its trunk, credit and answer stations in the inner half
+at the strip's north end, and its queue write stations in the south gaps,
+each group held in an inclusive placement region from the first global
+placement on (``flow/bus_stations.tcl``, boxes found from the pins, macros
+and strips by the rules of ``flow/bus_stations.tsv``). The long runs of
+each hop, every net over 60 um on the worst paths to the hop's endpoints,
+get the layers of the table above through a per-net layer range before the
+placement repair, which its buffers take over (``flow/bus_layers.tcl``).
+
+The return stations and the bank write and read registers are left to the
+placer. Held at the spine's edges and at the channel mouths they pulled
+the return FIFOs' read and arbiter logic and the 15-cell bank write mux
+across the fields, and placement missed by up to 290 ps (run record
+Release 2.0 closure). The speed grade's measured table, from its routed
+layout and hand-off SPEF at 0.869 ns:
+
+.. include:: busplan_fast.rst
 
 Power grid
 ----------
@@ -672,7 +696,7 @@ switched on by a setting of release 1.2:
    of its own clock (found through the buffers above the leaf) that holds
    fewer sinks than release 1.0's largest leaf (55).
 3. Each swapped flop goes into the scan hop A to B whose detour,
-   |A - N| + |N - B| - |A - B|, is shortest, among the chains that stay
+   ``|A - N| + |N - B| - |A - B|``, is shortest, among the chains that stay
    within the floorplan check's balance bound. Its SI takes the net that fed
    B's SI, B's SI takes its QN, and its SE joins B's scan enable net. The
    nets of the new hops may then be buffered, so hold repair in the shift

@@ -834,10 +834,14 @@ must be met in both grades, and we aim for at least +10 ps at FF as margin
 for the chip's flat timing.
 
 Scan shift stays at 100 MHz in both grades. The bounds on when ``scan_en``
-may change (see `Scan`_) were derived from the tree of release 1.0's layout,
-so they must be checked again on the faster grade's own tree. At 1.15 GHz,
+may change (see `Scan`_) were derived from the tree of release 1.0's layout.
+On the faster grade's routed layout the tree reaches its last load
+1,745 ps after the pin at SS, with a worst slew of 290 ps, so the same
+bounds hold (``make GRADE=fast report-scan-en``, table below). At 1.15 GHz,
 too, an at-speed capture launches and captures on two functional edges
 after ``scan_en`` has settled at 0.
+
+.. include:: scan_en_fast.rst
 
 The 1.15 GHz grade is checked as release 1.2 is, with full scan on 16
 chains, clock gating, the four-state reset check, the proofs that the

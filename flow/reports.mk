@@ -32,7 +32,7 @@ REPORT_PATHS ?= $(REPORT_OUT)/paths.rst
 
 REPORT_TOOL = $(OPENROAD_EXE) -threads $(REPORT_THREADS) -no_init -exit
 
-.PHONY: reports report-buses report-pins report-paths report-scan-en report-inputs reports-fails report-classes
+.PHONY: reports report-buses report-pins report-paths report-scan-en report-inputs reports-fails report-classes report-vt
 
 reports: report-buses report-pins report-paths report-scan-en
 
@@ -129,6 +129,21 @@ report-classes:
 	  || { tail -5 $(REPORT_CLASSES_OUT).log; echo "report_classes.tcl failed, see $(REPORT_CLASSES_OUT).log"; exit 1; }
 	$(PYTHON) flow/report_classes.py --results $(REPORT_CLASSES_OUT).tsv --stage "$(REPORT_CLASSES_STAGE)" \
 	  --slack-max $(REPORT_SLACK_MAX) --out $(REPORT_CLASSES_OUT).rst
+
+# Where the Vt plan's SLVT cells went, by closure class, on the routed layout
+REPORT_VT_CELLS ?= $(FLOW_ABS)/reports/asap7/gwd/base/7_eco_vt.tsv
+
+report-vt: export CHECK_LEFS := $(CHECK_LEFS)
+report-vt: export CHECK_DEF := $(REPORT_DEF)
+report-vt: export CHECK_RC_TCL := $(CHECK_PLATFORM)/setRC.tcl
+report-vt: export CHECK_MACRO_LIBS := $(foreach macro,$(CHECK_MACROS),$(CHECK_LIB_DIR)/$(macro).lib)
+report-vt: export CHECK_LIBS_SS := $(call check-corner-libs,SS)
+
+report-vt: report-inputs
+	$(call report-session,flow/report_vt.tcl,SS,vt,CHECK_SDC=$(SDC_PREFIX)func.sdc REPORT_BUSES=$(REPORT_BUSES) \
+	  REPORT_VT_CELLS=$(REPORT_VT_CELLS))
+	@awk -F '\t' 'NR > 1 && $$1 != "end" { count[$$3]++; total++ } END { for (name in count) \
+	  printf "%6d  %5.1f%%  %s\n", count[name], 100 * count[name] / total, name }' $(REPORT_OUT)/vt.tsv | sort -rn
 
 # Bad cases
 # Each generator must stop with an error on its bad input and print the message that expected

@@ -32,10 +32,16 @@ release 1.1 (run D)   release sign-off    +23.2 (d)  0         +11.5(d)  0 (e)  
 credit ECO            GDS and ECO         +14.2      0         +15.1     0 (e)     0        56,439 (c)  2026-12-25-release-1.2-credit-eco.rst
 release 1.2 (run F)   full sign-off       +21.8 (d)  0         +15.6(d)  0 (e)     0        56,439 (c)  2026-12-25-release-1.2-credit-eco.rst
 release 1.2 (run F)   release sign-off    +21.8 (d)  0         +15.6(d)  0 (e)     0        56,439 (c)  2026-12-25-release-1.2-credit-eco.rst
+speed grade trial     GDS and ECO         +22.7      0         +14.6     50        0        56,439 (c)  2026-12-25-release-2.0-trial.rst
+plan stations (a3)    global route        -96.0      -9,092    not run   3,000     not run  56,439 (c)  2026-12-25-release-2.0-closure.rst
+tree bound 20 (a8)    GDS and ECO         +20.1      0         +15.9     44        0        56,439 (c)  2026-12-25-release-2.0-closure.rst
+speed grade closed    GDS and ECO         +20.0      0         +15.5     59        0        56,439 (c)  2026-12-25-release-2.0-closure.rst
 ====================  ==================  =========  ========  ========  ========  =======  ==========  ===================================
 
 (c) Die area. (d) Sign-off's own figures, worst over modes and corners.
 (e) The ECO's incremental global route; the detailed router left no violation.
+The speed grade's rows (trial onward) are at 0.869 ns; their slack after
+routing is the post-route ECO's own, after its Vt plan where it has one.
 (a) Synthesis's own estimate of the layout; with ideal wires it reports
 -357.6 ps. (b) Cell area alone, without macros and taps.
 
