@@ -34,6 +34,25 @@ gwd_credit,setup_slack_ns,0.021774
 gwd_credit,synth_cells,72105
 gwd_credit,timed_endpoints,91882
 gwd_credit,wire_length_um,1.21111e+06
+gwd_fast,bench_credit_single_core_batches,12
+gwd_fast,bench_cycles,5478
+gwd_fast,bench_return_to_tiler_cycles,8
+gwd_fast,bench_rotate_least_share,12
+gwd_fast,bench_rotate_most_share,12
+gwd_fast,bench_tiler_prims_per_cycle,0.93
+gwd_fast,cell_area_um2,15786.8
+gwd_fast,core_area_um2,53875.4
+gwd_fast,die_area_um2,56438.6
+gwd_fast,excepted_endpoints,4
+gwd_fast,exceptions,4
+gwd_fast,hold_slack_ns,0.014694
+gwd_fast,max_delays_ns,0.435
+gwd_fast,period_ns,0.869
+gwd_fast,power_mw,167.407
+gwd_fast,setup_slack_ns,0.023495
+gwd_fast,synth_cells,74268
+gwd_fast,timed_endpoints,91882
+gwd_fast,wire_length_um,1.19907e+06
 gwd_rotate,bench_cycles,5479
 gwd_rotate,bench_return_to_tiler_cycles,8
 gwd_rotate,bench_rotate_least_share,12
