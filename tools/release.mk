@@ -17,7 +17,7 @@ define release-equiv-inputs
 	rm -rf $(2)
 	mkdir -p $(2)/inputs $(2)/result
 	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $($(1)_ODB)) $(abspath $(2))/inputs/routed.v > $(2)/inputs/write_netlist.tcl
-	$(OPENROAD_EXE) -threads 4 -exit $(2)/inputs/write_netlist.tcl > $(2)/inputs/write_netlist.log 2>&1 \
+	$(OPENROAD_EXE) -threads $(EQUIV_FINAL_THREADS) -exit $(2)/inputs/write_netlist.tcl > $(2)/inputs/write_netlist.log 2>&1 \
 	  || { tail -5 $(2)/inputs/write_netlist.log; exit 1; }
 	$(RELEASE_EQUIV_TOOL) netlist $(2)/inputs/routed.v --synth-job $($(1)_SYNTH_DIR)/equiv.yaml --remove-port scan_out \
 	  --out $(2)/inputs/candidate.v > $(2)/inputs/candidate.log
@@ -29,7 +29,7 @@ endef
 # job of release $(1) for candidate $(3) of folder $(2), paths relative to that folder
 define release-equiv-job
 	$(RELEASE_EQUIV_TOOL) job --synth-job $($(1)_SYNTH_DIR)/equiv.yaml --findings $($(1)_SYNTH_DIR)/ref.findings \
-	  --reference inputs/golden.v --netlist inputs/$(3) --constant scan_en=0 --threads 4 --budget 1800 \
+	  --reference inputs/golden.v --netlist inputs/$(3) --constant scan_en=0 --threads $(EQUIV_FINAL_THREADS) --budget 1800 \
 	  --report result/report.json --log result/eqcheck.log --out $(2)/inputs/equiv.yaml
 endef
 
@@ -48,7 +48,7 @@ $($(1)_SYNTH_DIR)/inputs.sum: $($(1)_DESIGN) tools-force
 
 $($(1)_SYNTH_NETLIST): $($(1)_SYNTH_DIR)/inputs.sum
 	rm -rf $($(1)_SYNTH_NETLIST) $($(1)_SYNTH_DIR)/stages
-	GWD_SYNTH_AIM=$(SYNTH_AIM) gatesyn tools/synth.tcl $($(1)_SYNTH_DIR) $(SYNTH_SDC) $$($(1)_RTL) > $($(1)_SYNTH_DIR)/synth.log 2>&1 \
+	GWD_SYNTH_AIM=$(SYNTH_AIM) GWD_SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $($(1)_SYNTH_DIR) $(SYNTH_SDC) $$($(1)_RTL) > $($(1)_SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -30 $($(1)_SYNTH_DIR)/synth.log; rm -f $($(1)_SYNTH_NETLIST); exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $($(1)_SYNTH_DIR)/synth.log
 	@cat $($(1)_SYNTH_DIR)/counts.txt
@@ -57,7 +57,8 @@ $($(1)_SYNTH_NETLIST): $($(1)_SYNTH_DIR)/inputs.sum
 $(2)-equiv: $($(1)_SYNTH_NETLIST)
 	rm -rf $($(1)_SYNTH_DIR)/equiv
 	mkdir -p $($(1)_SYNTH_DIR)/equiv
-	cd $$(realpath $($(1)_SYNTH_DIR)/..) && eqcheck --config synth/equiv.yaml > synth/equiv/eqcheck.out 2>&1; \
+	sed 's/^threads: .*/threads: $(EQUIV_THREADS)/' $($(1)_SYNTH_DIR)/equiv.yaml > $($(1)_SYNTH_DIR)/equiv/job.yaml
+	cd $$(realpath $($(1)_SYNTH_DIR)/..) && eqcheck --config synth/equiv/job.yaml > synth/equiv/eqcheck.out 2>&1; \
 	  status=$$$$?; tail -3 synth/equiv/eqcheck.out; exit $$$$status
 
 $(2)-equiv-final:

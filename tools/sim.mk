@@ -3,7 +3,9 @@
 POPPY ?= poppy
 SIM_DIR ?= $(BUILD)/sim
 SIM_SEED ?= 1
-SIM_FLAGS := --timescale 1ns/1ps --threads 1 --build-threads 2
+SIM_THREADS ?= 1
+SIM_BUILD_THREADS ?= 2
+SIM_FLAGS := --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_BUILD_THREADS)
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 UNIT_COMMON_FILES := rtl/gwd_pkg.sv \
@@ -85,7 +87,9 @@ findings-fails:
 SIM_RESULTS := $(BUILD)/flow/results/asap7/gwd/base
 SCAN_NETLIST ?= $(SIM_RESULTS)/7_eco.v
 XCHECK_NETLIST ?= $(BUILD)/synth/gwd.v
-SIM_CHECK_FLAGS := --timescale 1ns/1ps --threads 2 --build-threads 4 -nospecify
+SIM_CHECK_THREADS ?= 2
+SIM_CHECK_BUILD_THREADS ?= 4
+SIM_CHECK_FLAGS := --timescale 1ns/1ps --threads $(SIM_CHECK_THREADS) --build-threads $(SIM_CHECK_BUILD_THREADS) -nospecify
 SIM_CHECK_TIMEOUT ?= 900
 SIM_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_GATE_CELLS := $(SIM_DIR)/cells/asap7_cells.v

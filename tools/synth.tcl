@@ -5,7 +5,8 @@ set sdc_file [file normalize [lindex $argv 1]]
 set rtl_files [lrange $argv 2 end]
 file mkdir $out_dir
 
-set_thread_count 8
+if {![info exists env(GWD_SYNTH_THREADS)]} { error "GWD_SYNTH_THREADS is not set" }
+set_thread_count $env(GWD_SYNTH_THREADS)
 
 # slow-corner libraries, macros last
 set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -7,6 +7,10 @@ export OPENROAD_EXE
 GWD_TOOL_HOOK_FILES := tools/hooks/layout.tcl
 export GWD_TOOL_HOOKS := $(abspath $(GWD_TOOL_HOOK_FILES))
 
+# threads of synthesis and of its proof
+SYNTH_THREADS ?= 8
+EQUIV_THREADS ?= 4
+
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/gwd.v
 # The grade's RTL: the frozen files, or for the speed grade their patched copy in SYNTH_SOURCE
@@ -28,17 +32,18 @@ $(SYNTH_DIR)/inputs.sum: tools-force $(if $(SYNTH_SOURCE),$(SYNTH_SOURCE)design.
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
 	rm -rf $(SYNTH_NETLIST) $(SYNTH_DIR)/stages
-	GWD_SYNTH_AIM=$(SYNTH_AIM) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	GWD_SYNTH_AIM=$(SYNTH_AIM) GWD_SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/synth.log; rm -f $(SYNTH_NETLIST); exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/counts.txt
 
 # eqcheck refuses paths through a link and inputs in its working folder, so it runs in the
-# real folder above build/synth, on the job that synthesis wrote.
+# real folder above build/synth, on the job that synthesis wrote with its thread count.
 equiv: $(SYNTH_NETLIST)
 	rm -rf $(SYNTH_DIR)/equiv
 	mkdir -p $(SYNTH_DIR)/equiv
-	cd $(realpath $(SYNTH_DIR)/..) && eqcheck --config $(notdir $(SYNTH_DIR))/equiv.yaml \
+	sed 's/^threads: .*/threads: $(EQUIV_THREADS)/' $(SYNTH_DIR)/equiv.yaml > $(SYNTH_DIR)/equiv/job.yaml
+	cd $(realpath $(SYNTH_DIR)/..) && eqcheck --config $(notdir $(SYNTH_DIR))/equiv/job.yaml \
 	  > $(notdir $(SYNTH_DIR))/equiv/eqcheck.out 2>&1; status=$$?; \
 	  tail -3 $(notdir $(SYNTH_DIR))/equiv/eqcheck.out; exit $$status
 
