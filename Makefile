@@ -77,14 +77,24 @@ SIGNOFF_JOBS ?= 4
 -include flow/grade.mk
 -include tools/release.mk
 
-.PHONY: test test-rotate test-credit test-model test-bench test-units model lock early signoff signoff-layout base-checks
+.PHONY: test test-rotate test-credit test-model test-bench test-units test-checks model lock early signoff signoff-layout \
+  base-checks
 
 # project test command
-test: test-model test-bench test-units findings-fails check-floorplan-fails handoff-fails reports-fails \
-  test-rotate rotate-plan-fails rotate-bench-fails test-credit credit-bench-fails
+# The sign-off runs of the three releases share no file, so make -j runs them side by side. The
+# simulator's checks share a cache and run one after another.
+test: test-model test-bench test-rotate test-credit test-checks
+
+.NOTPARALLEL: test-checks
+test-checks: test-units findings-fails check-floorplan-fails handoff-fails reports-fails rotate-plan-fails \
+  rotate-bench-fails credit-bench-fails
+
+# Release 1.0's bench and mutants compile about a third less than those of the ECO releases, so a test
+# command that runs the three side by side can give this run fewer cores.
+TEST_BENCH_JOBS ?= $(SIGNOFF_JOBS)
 
 test-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
+	signoff run $(SIGNOFF_CONFIG) -j $(TEST_BENCH_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
 
 # release 1.1's bench and mutants on the patched copy
 test-rotate: rotate-source
@@ -107,7 +117,7 @@ lock:
 	signoff lock
 
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # layout checks of the routed design, for CI
 # The constraint checks (sdc, constrained, exceptions) judge the same items in the early run
