@@ -170,6 +170,15 @@ the pending list (release 1.1's scan-full), releases 1.0 to 1.2 came out
 with their released DEFs (7_eco 25f001c3, 8_rotate 03494c12, 9_credit
 2ba213d7), and its recorded figures equal run H's.
 
+``signoff run signoff/gwd_fast.toml --release`` on commit 85a8139, which
+adds only run H's figures to runs/signoff.csv, ended ``SIGNOFF PASS
+gwd_fast: 30 passed`` (lock, committed views, goals 7 of 7 and the recorded
+figures 21 of 21 included) in 93 minutes. At a release the main bench alone
+counts, and mutants 2 and 94 survive it, as in the 1.05 GHz grade (29 of 30
+and 19 of 20, above the 85% and 70% bars). A first release run beside
+run G's sign-off runs was stopped by a memory guard before it ended, and
+gave no verdict.
+
 ==================================  =================  ==========================================
 item                                limit              run H
 ==================================  =================  ==========================================
