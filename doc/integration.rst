@@ -47,9 +47,8 @@ specification, Credit loops). Such a core must grant at least 8 credits to
 take one beat a cycle. Every extra cycle that a core takes between sampling a
 beat and pulsing its credit adds one credit to that figure. Staging gives at
 most one new vertex a cycle over a long run, which is half a beat, so 4
-credits hold the average rate. The full beat rate is still reached while
-staging works off a backlog, and we ask for 8 so that a core never throttles
-it.
+credits hold the average rate. We ask for 8 so that the credit loop never
+holds back a beat that staging has ready.
 
 Return credits
 ~~~~~~~~~~~~~~
@@ -336,8 +335,8 @@ tag sweep                         128 cycles after that, with ``idx_ready`` at 0
 The pin passes a two-stage synchronizer, and every flop has a synchronous
 reset, because the kit's scan flops have no asynchronous one. The chip's
 reset needs no timing relation to ``gpu_clk``, but the clock must run for
-the whole pulse. Restart beats go out and return beats after a restart
-answer are taken during the tag sweep.
+the whole pulse. The first restart beat goes out once the tag sweep has
+ended, three cycles after ``idx_ready`` first rises.
 
 A reset of the GWD alone
 ~~~~~~~~~~~~~~~~~~~~~~~~

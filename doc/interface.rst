@@ -92,8 +92,8 @@ bits         field             meaning
 
 After reset the configuration is a triangle list, both limits at 32, every
 core enabled and draw tag 0. A change of ``core_mask`` applies to every
-batch whose core is chosen from the second cycle after the packet has been
-taken. Batches closed before the packet may go out under either mask, so the
+batch whose core is chosen from the cycle after the edge at which the packet
+is taken. Batches closed before the packet may go out under either mask, so the
 order of a mask change against those batches is free. A batch already sent,
 or being sent, to a core that the packet disables completes on that core and
 its returns are taken as usual.
@@ -139,8 +139,8 @@ bits         field       meaning
 
 A slot is {batch, vertex}. The batch field counts the batch in the window
 ring (0 to WINDOW_BATCHES - 1) and the vertex field the new vertex within the
-batch (0 to 31). With WINDOW_BATCHES below 64 the high batch bits are 0. The
-beats of one batch go to one core, in vertex order, and the beats of
+batch (0 to 31). With WINDOW_BATCHES below 64 the high batch bits are 0.
+After reset the first batch takes ring position 0. The beats of one batch go to one core, in vertex order, and the beats of
 different batches to one core go in batch order. A core may shade and return
 the vertices of its work in any order.
 

@@ -218,7 +218,10 @@ Staging and dispatch
 Staging holds the index of every new vertex until its batch is dispatched,
 in two single-port 256x32 macros (see Formats). Writes from L3 have priority.
 Each macro is read on its own in any cycle in which it is not written, and
-the dispatch beat is assembled in flops from the two reads.
+the dispatch beat is assembled in flops from the two reads. Staging leaves
+one cycle without a read between two batches, so from a backlog a batch of b
+beats takes b + 1 cycles (16 beats in 17 cycles for full batches). At vertex
+limit 1 this gives one new vertex every two cycles.
 
 The dispatcher takes closed batches in ring order. The first beat of a
 batch chooses its core, and the later beats follow it to that core in vertex
@@ -523,7 +526,8 @@ While the reset is high every output is 0, and the pin registers of
 ``idx_valid``, ``ret<c>_valid`` and ``disp<c>_credit`` are held at 0, so no
 port takes a transfer. From the first cycle out of reset the tag sweep
 clears all 128 rows of the eight tag macros, one row a cycle, while
-``idx_ready`` stays 0. The serial starts at 0. The first restart beat goes out only when the
+``idx_ready`` stays 0. The serial starts at 0, so the first batch after reset takes serial 8.
+The first restart beat goes out only when the
 sweep has ended, and an answer before it is dropped. The sweep outlasts the
 64-cycle answer time plus the link delays, so a late answer to a beat sent
 before an earlier reset can never be taken for the new one (model finding
@@ -610,18 +614,22 @@ their cuts. When the last of them has left L3, the sweep clears every tag
 row in 128 cycles, and the serial of the open batch restarts at 0. Dispatch,
 returns and injection go on throughout.
 
-The margin of 256 covers the serial advance of every word still in the
-pipeline when the threshold is seen. These are the words in L0 and L1, the
-two skid entries, the pin register and one word taken as ``idx_ready``
-falls, at most seven with the group in L2. A group can open at most four
-batches, one per lane boundary, and the first batch of a draw advances the
-serial by REUSE_BATCHES, so one word adds at most 8 + 3 = 11. Seven words add
-at most 77, and the serial stays below 2^16.
+The margin of 256 covers the serial advance of every index group still in
+the pipeline when the threshold is seen. These are the groups in L0 and L1,
+the two skid entries, the pin register and one group taken as ``idx_ready``
+falls, at most seven with the group in L2. A configuration packet that ends
+no draw takes no lookup stage and opens no batch, so such packets can be
+taken in addition. A group can open at most four batches, one per lane
+boundary, and the first batch of a draw advances the serial by
+REUSE_BATCHES, so one group adds at most 8 + 3 = 11. Seven groups add at most
+77, and the serial stays below 2^16.
 
 With full batches the wrap comes about every two milliseconds and costs
 about 140 cycles. A stream of very short draws advances the serial by 8 a
-group and can bring a wrap every 8,000 cycles or so, which costs under 2% in
-that unusual case.
+draw. The block takes draws of no index at about 0.57 a cycle and draws of
+one index at 0.5 a cycle, with fast cores and the tiler always ready, so a
+wrap then comes every 15,000 to 16,000 cycles and costs about 1% in that
+unusual case.
 
 Batches without primitives
 --------------------------
