@@ -169,6 +169,25 @@ module gwd_inject_tb;
   bit sustained = 1'b0;
   int gaps = 0;
 
+  // planned returns, tiler plan and stall watchdog
+  localparam int STALL_LIMIT = 100;
+
+  typedef struct {
+    logic [10:0] slot;
+    longint due;
+  } return_t;
+
+  return_t return_plan [$];
+  int beat_one [CORES] = '{default: -1};
+  longint returned [int];
+  bit ready_plan [$];
+  bit watch = 1'b0;
+  bit stalled = 1'b0;
+  int stall = 0;
+  int worst_stall = 0;
+  int ring = 0;
+  int plan_start = 0;
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 20)
@@ -244,6 +263,10 @@ module gwd_inject_tb;
 
     // ready for the coming edge, where the offered word moves if both are 1
     tile_ready = ($urandom % 100) < ready_percent;
+    if (watch && ready_plan.size() > 0 && words >= plan_start)
+      tile_ready = ready_plan.pop_front();
+    if (watch)
+      watchdog();
     if (last_valid && !last_taken && tile_valid !== 1'b1)
       fail("tile_valid fell before the word was taken");
     if (tile_valid === 1'b1 && (!last_valid || last_taken) && first_offer < 0)
@@ -260,12 +283,29 @@ module gwd_inject_tb;
     end
     last_valid = tile_valid === 1'b1;
     last_taken = tile_valid === 1'b1 && tile_ready;
+    drive_returns();
   endtask
 
   task automatic run(int count);
     repeat (count)
       step();
   endtask
+
+  // one return beat of a slot's vertex
+  function automatic void drive_beat(int port, logic [10:0] slot, bit beat);
+    ret_valid[port] = 1'b1;
+    ret_data[port] = '0;
+    ret_data[port][RET_SLOT +: 11] = slot;
+    ret_data[port][RET_BEAT] = beat;
+    if (beat)
+      ret_data[port][63:0] = {vertex_value(slot, gwd_tb_pkg::FIELD_W),
+                              vertex_value(slot, gwd_tb_pkg::FIELD_Z)};
+    else
+      ret_data[port][95:0] = {vertex_value(slot, gwd_tb_pkg::FIELD_ATTR),
+                              vertex_value(slot, gwd_tb_pkg::FIELD_Y),
+                              vertex_value(slot, gwd_tb_pkg::FIELD_X)};
+    credits[port]--;
+  endfunction
 
   // both beats of one vertex on the next port that has two credits
   task automatic return_vertex(logic [10:0] slot);
@@ -284,22 +324,71 @@ module gwd_inject_tb;
       return;
     end
     next_port = (port + 1) % CORES;
-    ret_valid[port] = 1'b1;
-    ret_data[port] = '0;
-    ret_data[port][RET_SLOT +: 11] = slot;
-    ret_data[port][95:0] = {vertex_value(slot, gwd_tb_pkg::FIELD_ATTR),
-                            vertex_value(slot, gwd_tb_pkg::FIELD_Y),
-                            vertex_value(slot, gwd_tb_pkg::FIELD_X)};
-    credits[port]--;
+    drive_beat(port, slot, 1'b0);
     step();
-    ret_valid[port] = 1'b1;
-    ret_data[port] = '0;
-    ret_data[port][RET_SLOT +: 11] = slot;
-    ret_data[port][RET_BEAT] = 1'b1;
-    ret_data[port][63:0] = {vertex_value(slot, gwd_tb_pkg::FIELD_W),
-                            vertex_value(slot, gwd_tb_pkg::FIELD_Z)};
-    credits[port]--;
+    drive_beat(port, slot, 1'b1);
   endtask
+
+  // Planned returns that are due go out on free ports with two credits, beat 1
+  // in the cycle after beat 0, as a core sends them.
+  function automatic void drive_returns();
+    bit busy [CORES];
+    for (int c = 0; c < CORES; c++) begin
+      busy[c] = 1'b0;
+      if (beat_one[c] >= 0) begin
+        drive_beat(c, 11'(beat_one[c]), 1'b1);
+        returned[beat_one[c]] = cycle;
+        beat_one[c] = -1;
+        busy[c] = 1'b1;
+      end
+    end
+    for (int i = 0; i < return_plan.size();) begin
+      int port;
+      if (return_plan[i].due > cycle) begin
+        i++;
+        continue;
+      end
+      port = -1;
+      for (int k = 0; k < CORES; k++)
+        if (port < 0 && !busy[(next_port + k) % CORES] && credits[(next_port + k) % CORES] >= 2)
+          port = (next_port + k) % CORES;
+      if (port < 0)
+        break;
+      next_port = (port + 1) % CORES;
+      drive_beat(port, return_plan[i].slot, 1'b0);
+      beat_one[port] = int'(return_plan[i].slot);
+      busy[port] = 1'b1;
+      return_plan.delete(i);
+    end
+  endfunction
+
+  // A word is due once its three vertices are back. The watchdog counts the
+  // cycles of tile_ready at 1 in which a due word does not move.
+  function automatic bit word_due();
+    if (expected.size() == 0)
+      return 1'b0;
+    if (expected[0].no_prim)
+      return 1'b1;
+    for (int v = 0; v < 3; v++)
+      if (!returned.exists(int'(expected[0].slot[v])))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void watchdog();
+    if (tile_valid === 1'b1 && tile_ready) begin
+      stall = 0;
+    end else if (tile_ready && word_due()) begin
+      stall++;
+      if (stall > worst_stall)
+        worst_stall = stall;
+      if (stall == STALL_LIMIT && !stalled) begin
+        stalled = 1'b1;
+        fail($sformatf("tiler stream stopped: primitive %0d of tag %h due, no word in %0d cycles of tile_ready, %0d words missing",
+                       expected[0].prim_num, expected[0].tag, STALL_LIMIT, expected.size()));
+      end
+    end
+  endfunction
 
   function automatic logic [10:0] slot_of(int batch, int vertex);
     return {6'(batch), 5'(vertex)};
@@ -375,6 +464,139 @@ module gwd_inject_tb;
       prim_count = 0;
     end
     run(8);
+  endtask
+
+  // reset of the bench and the units, clearing every ready bit
+  task automatic restart();
+    rst = 1'b1;
+    iq_valid = 1'b0;
+    watch = 1'b0;
+    expected.delete();
+    batches_sent.delete();
+    return_plan.delete();
+    ready_plan.delete();
+    beat_one = '{default: -1};
+    prim_count = 0;
+    repeat (6) begin
+      last_valid = 1'b0;
+      step();
+    end
+    credits = '{default: 0};
+    rst = 1'b0;
+    run(30);
+    ring = 0;
+  endtask
+
+  // One draw of distinct indices, cut into batches by vertex and primitive
+  // limits as the batch unit does. Every batch is cleared and its entries are
+  // written first, then the descriptors go in back to back. The vertices of
+  // batch b come back delay + b / 2 cycles after the descriptors start, in
+  // order, or at random within spread cycles after delay. The tiler follows
+  // ready_plan once plan_after words of the draw have left. A stopped stream
+  // ends the draw with a reset.
+  task automatic stall_draw(bit strip, int indices, int vertex_limit, int prim_limit,
+                            logic [7:0] tag, int delay, int spread, int plan_after,
+                            output int planned, output int delivered);
+    logic [10:0] prims [$][3];
+    int prim_batch [$];
+    int vertices [$];
+    int prims_in [$];
+    logic [10:0] recent [$];
+    int batches;
+    int open;
+    int prims_before;
+    int waited;
+
+    batches = 0;
+    open = -1;
+    for (int k = 0; k < indices; k++) begin
+      logic [10:0] slot;
+      logic [10:0] prim [3];
+      bit made;
+      if (open < 0) begin
+        open = batches;
+        batches++;
+        vertices.push_back(0);
+        prims_in.push_back(0);
+      end
+      slot = {6'((ring + open) % 64), 5'(vertices[open])};
+      vertices[open]++;
+      made = 1'b0;
+      if (strip && k >= 2) begin
+        prim = k % 2 == 0 ? '{recent[0], recent[1], slot} : '{recent[1], recent[0], slot};
+        made = 1'b1;
+      end else if (!strip && k % 3 == 2) begin
+        prim = '{recent[0], recent[1], slot};
+        made = 1'b1;
+      end
+      if (made) begin
+        prims.push_back(prim);
+        prim_batch.push_back(open);
+        prims_in[open]++;
+      end
+      recent.push_back(slot);
+      if (recent.size() > 2)
+        void'(recent.pop_front());
+      if (vertices[open] >= vertex_limit || prims_in[open] >= prim_limit)
+        open = -1;
+    end
+
+    // ready bits cleared and entries written
+    returned.delete();
+    for (int b = 0; b < batches; b++) begin
+      clr_valid = 1'b1;
+      clr_batch = BB'((ring + b) % 64);
+      step();
+    end
+    for (int b = 0; b < batches; b++) begin
+      logic [10:0] batch_prims [$][3];
+      foreach (prims[p])
+        if (prim_batch[p] == b)
+          batch_prims.push_back(prims[p]);
+      write_entries((ring + b) % 64, batch_prims);
+    end
+
+    // descriptors back to back, with the returns planned
+    prims_before = words;
+    plan_start = words + plan_after;
+    stall = 0;
+    stalled = 1'b0;
+    watch = 1'b1;
+    for (int b = 0; b < batches; b++)
+      for (int v = 0; v < vertices[b]; v++)
+        return_plan.push_back('{{6'((ring + b) % 64), 5'(v)},
+                                cycle + delay + (spread > 0 ? $urandom % spread : b / 2)});
+    for (int b = 0; b < batches && !stalled; b++) begin
+      logic [10:0] batch_prims [$][3];
+      foreach (prims[p])
+        if (prim_batch[p] == b)
+          batch_prims.push_back(prims[p]);
+      for (int i = 0; i < 500 && iq_valid && !stalled; i++)
+        step();
+      if (stalled)
+        break;
+      offer((ring + b) % 64, batch_prims, b == batches - 1, tag, 0);
+    end
+
+    waited = 0;
+    while (!stalled && waited < 3000 &&
+           (expected.size() > 0 || batches_sent.size() > 0 || iq_valid || return_plan.size() > 0)) begin
+      step();
+      waited++;
+    end
+    if (!stalled && waited >= 3000) begin
+      stalled = 1'b1;
+      fail($sformatf("draw of tag %h not finished in 3000 cycles", tag));
+    end
+    planned = prims.size() + (prims_in[batches - 1] == 0);
+    delivered = words - prims_before;
+    watch = 1'b0;
+    ready_plan.delete();
+    if (stalled)
+      restart();
+    else
+      run(4);
+    ring = (ring + batches) % 64;
   endtask
 
   // Three vertices of a batch in the given slots, the last one returned only
@@ -501,6 +723,69 @@ module gwd_inject_tb;
     prims.delete();
     send_batch(17, prims, 1'b1, 8'h66);
     drain(200);
+
+    // tiler stalls against a full fetch window, from a fresh reset
+    begin
+      int planned;
+      int delivered;
+      int words_planned;
+      int words_delivered;
+      int stops;
+
+      restart();
+      worst_stall = 0;
+      words_planned = 0;
+      words_delivered = 0;
+      stops = 0;
+
+      // With every vertex in, the head check walks round a full window once
+      // every 8 cycles, so 8 hold lengths put the release on each of its
+      // positions. The hold starts after word 16, so that fewer than 8
+      // primitives follow one that the check passes over, and no later
+      // arrival brings the check round to it again.
+      for (int hold = 4; hold < 12; hold++) begin
+        repeat (hold)
+          ready_plan.push_back(1'b0);
+        ready_plan.push_back(1'b1);
+        ready_plan.push_back(1'b0);
+        ready_plan.push_back(1'b0);
+        stall_draw(1'b1, 30, 2, 32, 8'(8'h70 + hold), 6, 0, 16, planned, delivered);
+        words_planned += planned;
+        words_delivered += delivered;
+        stops += stalled;
+      end
+      $display("unit inject tiler stall, directed: 8 strips held after word 16, %0d of %0d words, %0d stops, longest wait %0d cycles (limit %0d)",
+               words_delivered, words_planned, stops, worst_stall, STALL_LIMIT);
+
+      // short random draws, a random tiler or late returns out of order
+      worst_stall = 0;
+      words_planned = 0;
+      words_delivered = 0;
+      stops = 0;
+      for (int draw = 0; draw < 300; draw++) begin
+        bit strip;
+        int indices;
+        int vertex_limit;
+        int prim_limit;
+        strip = 1'($urandom % 2);
+        indices = 12 + $urandom % 28;
+        vertex_limit = 1 + $urandom % 4;
+        prim_limit = 1 + $urandom % 32;
+        ready_percent = draw % 3 == 2 ? 100 : 50;
+        if (draw % 3 == 0)
+          stall_draw(strip, indices, vertex_limit, prim_limit, 8'(draw), 6, 0, 0, planned,
+                     delivered);
+        else
+          stall_draw(strip, indices, vertex_limit, prim_limit, 8'(draw), 6 + $urandom % 20, 40, 0,
+                     planned, delivered);
+        words_planned += planned;
+        words_delivered += delivered;
+        stops += stalled;
+      end
+      ready_percent = 100;
+      $display("unit inject tiler stall, random: 300 short draws, %0d of %0d words, %0d stops, longest wait %0d cycles (limit %0d)",
+               words_delivered, words_planned, stops, worst_stall, STALL_LIMIT);
+    end
 
     $display("unit inject: worst ready to tiler %0d cycles (limit %0d), %0d words", worst,
              LATENCY_LIMIT, words);

@@ -4,6 +4,8 @@ module gwd_return_tb;
   import gwd_pkg::*;
 
   localparam int LATENCY_LIMIT = 6;
+  localparam int CREDIT_LATENCY = 3;
+  localparam int BURST_BEATS = 200;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -82,7 +84,9 @@ module gwd_return_tb;
   int beats_sent [CORES] = '{default: 0};
   int returned [CORES] = '{default: 0};
   int answers [CORES] = '{default: 0};
+  int freed [CORES] = '{default: 0};
   int worst = 0;
+  int held_peak [CORES] = '{default: 0};
 
   function automatic void fail(string message);
     errors++;
@@ -95,9 +99,10 @@ module gwd_return_tb;
     return chk_ready[slot[2:0]][slot[4:3]];
   endfunction
 
-  // Outputs are sampled and inputs set at the falling edge. Credit pulses
-  // and vertex counts are taken every cycle.
+  // Outputs are sampled and inputs set at the falling edge. Credit pulses,
+  // FIFO pops and vertex counts are taken every cycle.
   task automatic step();
+    int held;
     @(negedge clk);
     cycle++;
     ret_valid = '0;
@@ -105,6 +110,9 @@ module gwd_return_tb;
     foreach (clr_valid[b])
       clr_valid[b] = 1'b0;
     for (int c = 0; c < CORES; c++) begin
+      for (int b = 0; b < BANKS; b++)
+        if (wr_grant[b][c] === 1'b1)
+          freed[c]++;
       if (ret_credit[c] === 1'b1) begin
         credits[c]++;
         credit_pulses[c]++;
@@ -118,6 +126,15 @@ module gwd_return_tb;
         returned[c]++;
       if (answer[c] === 1'b1)
         answers[c]++;
+
+      // Credits in hand plus beats not yet out of the FIFO must never pass
+      // the FIFO depth, or a fast core could overrun it.
+      held = credits[c] + beats_sent[c] - freed[c];
+      if (held > held_peak[c])
+        held_peak[c] = held;
+      if (held > RET_FIFO_DEPTH)
+        fail($sformatf("port %0d: %0d credits held plus beats in flight, FIFO has %0d", c, held,
+                       RET_FIFO_DEPTH));
     end
   endtask
 
@@ -177,8 +194,88 @@ module gwd_return_tb;
     run(12);
   endtask
 
+  // One beat on an idle port. Edge 0 samples the beat into the pin register,
+  // and a latency of n means the credit pulse is on ret_credit in cycle n,
+  // after edge n.
+  task automatic lone_beat(int core, logic [10:0] slot, bit second, output int latency);
+    longint sampled;
+    int pulses;
+    if (credits[core] != RET_FIFO_DEPTH)
+      fail($sformatf("bench bug: port %0d not idle before a lone beat", core));
+    pulses = credit_pulses[core];
+    send(core, slot, second);
+    sampled = cycle + 1;
+    latency = -1;
+    for (int i = 0; i < 12; i++) begin
+      step();
+      if (credit_pulses[core] != pulses) begin
+        latency = int'(cycle - sampled);
+        break;
+      end
+    end
+    if (latency < 0)
+      fail($sformatf("port %0d: no credit pulse for a lone beat", core));
+    run(6);
+  endtask
+
+  // A pulse on ret_credit in cycle n lets the earliest core drive a beat in
+  // cycle n + 2, and this core drives it late cycles after that. The core
+  // starts with its 8 credits in hand, so the span from its first beat on
+  // ret_data to its last has no pipeline fill and must be BURST_BEATS cycles.
+  task automatic burst(int core, int late, int first_batch, output int span);
+    longint usable [$];
+    longint first;
+    int pulses;
+    int sent;
+    logic [10:0] slot;
+
+    if (credits[core] != RET_FIFO_DEPTH)
+      fail($sformatf("bench bug: port %0d not idle before its burst", core));
+    repeat (credits[core])
+      usable.push_back(cycle);
+    pulses = credit_pulses[core];
+    held_peak[core] = 0;
+    sent = 0;
+    first = -1;
+    span = -1;
+
+    for (int i = 0; i < 4 * BURST_BEATS; i++) begin
+      step();
+      repeat (credit_pulses[core] - pulses)
+        usable.push_back(cycle + 2 + late);
+      pulses = credit_pulses[core];
+      if (sent == BURST_BEATS || usable.size() == 0 || usable[0] > cycle)
+        continue;
+      void'(usable.pop_front());
+      slot = {6'(first_batch + sent / 64), 5'(sent / 2)};
+      send(core, slot, sent[0]);
+      if (first < 0)
+        first = cycle;
+      sent++;
+      if (sent == BURST_BEATS) begin
+        span = int'(cycle - first + 1);
+        break;
+      end
+    end
+    run(20);
+
+    if (span < 0)
+      fail($sformatf("port %0d, %0d late: %0d of %0d beats sent", core, late, sent, BURST_BEATS));
+    else if (span > BURST_BEATS)
+      fail($sformatf("port %0d, %0d late: %0d beats took %0d cycles on ret_data, limit %0d", core,
+                     late, BURST_BEATS, span, BURST_BEATS));
+    if (credits[core] != RET_FIFO_DEPTH)
+      fail($sformatf("port %0d, %0d late: %0d of %0d credits back after the burst", core, late,
+                     credits[core], RET_FIFO_DEPTH));
+  endtask
+
   initial begin
     logic [10:0] slot;
+    int latency;
+    int credit_fastest;
+    int credit_slowest;
+    int credit_misses;
+    int spans [3];
 
     run(6);
     rst = 1'b0;
@@ -248,6 +345,39 @@ module gwd_return_tb;
     run(3);
     if (chk_ready[5] !== 4'b0000)
       fail($sformatf("batch 20 still ready in bank 5 after its clear (chk_ready %b)", chk_ready[5]));
+
+    // credit pulse of a lone beat on every port
+    credit_fastest = 99;
+    credit_slowest = -1;
+    credit_misses = 0;
+    for (int c = 0; c < CORES; c++)
+      for (int second = 0; second < 2; second++) begin
+        lone_beat(c, {6'(40 + c), 5'(9 * c)}, second, latency);
+        if (latency != CREDIT_LATENCY)
+          credit_misses++;
+        if (latency >= 0 && latency < credit_fastest)
+          credit_fastest = latency;
+        if (latency > credit_slowest)
+          credit_slowest = latency;
+      end
+    if (credit_misses != 0)
+      fail($sformatf({"%0d of %0d lone beats: credit pulse on ret_credit in cycles %0d to %0d, ",
+                      "expected exactly cycle %0d, with edge 0 the edge at which the pin register ",
+                      "samples the beat"}, credit_misses, 2 * CORES, credit_fastest, credit_slowest,
+                     CREDIT_LATENCY));
+    $display("%s", $sformatf({"unit return: credit pulse of a lone beat on ret_credit in cycles ",
+                              "%0d to %0d after the pin register samples it at edge 0, %0d beats ",
+                              "on %0d ports (expected %0d)"}, credit_fastest, credit_slowest,
+                             2 * CORES, CORES, CREDIT_LATENCY));
+
+    // one core at full rate, with its beats 0, 1 and 2 cycles late
+    for (int late = 0; late < 3; late++) begin
+      burst(3, late, 48 + 4 * late, spans[late]);
+      $display("%s", $sformatf({"unit return: %0d beats on port 3 in %0d cycles with each beat ",
+                                "%0d cycles after the earliest (limit %0d), at most %0d credits ",
+                                "held or in flight (limit %0d)"}, BURST_BEATS, spans[late], late,
+                               BURST_BEATS, held_peak[3], RET_FIFO_DEPTH));
+    end
 
     // credits come back one per beat, and every beat 1 is one vertex
     run(40);
