@@ -323,6 +323,8 @@ eight primitives and takes one new primitive into it each cycle. Its head
 check reads the ready bits of the window's primitives ahead of the head.
 Ready bits only rise while a slot is live, so a bit seen set stays valid,
 and the check restarts at the first primitive that it found not ready.
+The check never passes a primitive that it has not read: one that enters
+the window where the check stands is read in the next cycle.
 
 Each vertex is read as soon as its ready bit is seen. Each bank serves the
 oldest request addressed to it, and a slot that the previous primitive has

@@ -232,6 +232,8 @@ module gwd_inject
       next_index = last_check_index;
     end else if (!window_valid[check_index]) begin
       next_index = check_index == window_tail ? check_index : window_head;
+    end else if (!check_valid) begin
+      next_index = check_index;
     end else if (window_valid[check_index + 1'b1]) begin
       next_index = check_index + 1'b1;
     end else begin

@@ -148,7 +148,7 @@ module gwd_return
     assign head_payload[c] = head[RET_SLOT-1:0];
 
     // return credits
-    assign pay = link_up[c] && owed != '0;
+    assign pay = link_up[c] && (owed != '0 || pop);
 
     always_ff @(posedge clk) begin
       if (rst_q || !link_up[c]) begin
