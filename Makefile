@@ -2,6 +2,7 @@
 #
 # make test            the project's test command (CI runs it)
 # make model           the Murphi models, outside CI
+# make grade-source    the RTL with the dispatcher patches applied, which synthesis reads
 # make synth           synthesis of gwd
 # make place           floorplan and placement
 # make early           sign-off's early check on the placed layout
@@ -9,21 +10,18 @@
 # make checks          own layout and timing checks of the final layout
 # make reports         bus plan, pin list and worst paths of the routed layout
 # make handoff         hand-off views of the routed block: GDS, LEF, Liberty, netlists, SPEF and SDC
-# make rotate          release 1.1: the rotating tie-break as a functional ECO on release 1.0's
-#                      routed database (flow/release.mk)
-# make credit          release 1.2: the credit pulse after the restart answer counted and the tie
-#                      flops on the scan chains, an ECO on release 1.1's routed database
-# make signoff         from a clean checkout to GDS and the views of the three releases and the speed
-#                      grade, sign-off in full and the own checks of each, outside CI
+# make signoff         from a clean checkout to GDS and the views of both speed grades, sign-off in
+#                      full and the own checks of each, outside CI
 # make GRADE=fast ...  any target of the flow, checks, reports and hand-off on the 1.15 GHz speed
-#                      grade (release 2.0), in build/fast
+#                      grade, in build/fast
 
 SHELL := /bin/bash
 ROOT := $(CURDIR)
 PYTHON ?= python3
 
-# Speed grade: base (1.05 GHz, release 1.0's RTL, in build/) or fast (1.15 GHz, release 1.2's
-# patched RTL, in build/fast). Each grade has its constraints (a grade file of period and port
+# Speed grade: base (1.05 GHz, release 1.3, in build/) or fast (1.15 GHz, release 2.1, in
+# build/fast). Both synthesize the RTL with the dispatcher patches of releases 1.1 and 1.2 applied
+# (make grade-source, flow/grade.mk). Each grade has its constraints (a grade file of period and port
 # budgets, read by the modes' common constraints) and its layout settings; make GRADE=fast TARGET
 # runs any target of the flow, checks, reports and hand-off on the speed grade.
 GRADE ?= base
@@ -36,7 +34,6 @@ GRADE_SDC := constraints/grade_1g15.sdc
 FLOW_CONFIG_FILES := flow/config.mk flow/config_fast.mk
 GRADE_PLACE_INPUTS = flow/bus_stations.tcl flow/bus_stations.tsv flow/resize_pre_fast.tcl flow/bus_layers.tcl \
   flow/buses.tsv $(GWD_TOOL_HOOK_FILES)
-# release 1.2's patched RTL with the grade's period, made by make grade-source (flow/grade.mk)
 SYNTH_SOURCE := $(BUILD)/src/
 GRADE_PERIOD_NS := 0.869
 # Synthesis aims 15 ps under the period, as the 1.05 GHz grade does
@@ -53,9 +50,10 @@ SDC_PREFIX := constraints/gwd_
 GRADE_SDC := constraints/grade_1g05.sdc
 FLOW_CONFIG_FILES := flow/config.mk
 GRADE_PLACE_INPUTS :=
-SYNTH_SOURCE :=
+SYNTH_SOURCE := $(BUILD)/src/
 GRADE_PERIOD_NS := 0.952
 SYNTH_AIM := 0.937
+REPORT_PINS := $(BUILD)/handoff/pins.csv
 else
 $(error GRADE is base or fast, not $(GRADE))
 endif
@@ -72,37 +70,24 @@ SIGNOFF_JOBS ?= 4
 -include flow/handoff.mk
 -include checks/checks.mk
 -include flow/reports.mk
--include flow/release.mk
--include flow/release_handoff.mk
 -include flow/grade.mk
--include tools/release.mk
 
-.PHONY: test test-rotate test-credit test-model test-bench test-units test-checks model lock early signoff signoff-layout \
-  base-checks
+.PHONY: test test-model test-bench test-units test-checks model lock early signoff signoff-layout
 
 # project test command
-# The sign-off runs of the three releases share no file, so make -j runs them side by side. The
+# The sign-off run and the simulator's checks share no file, so make -j runs them side by side. The
 # simulator's checks share a cache and run one after another.
-test: test-model test-bench test-rotate test-credit test-checks
+test: test-model test-bench test-checks
 
 .NOTPARALLEL: test-checks
-test-checks: test-units findings-fails check-floorplan-fails handoff-fails reports-fails rotate-plan-fails \
-  rotate-bench-fails credit-bench-fails
+test-checks: test-units findings-fails check-floorplan-fails handoff-fails reports-fails
 
-# Release 1.0's bench and mutants compile about a third less than those of the ECO releases, so a test
-# command that runs the three side by side can give this run fewer cores.
+# Both grades have the same RTL and bench, so the bench and mutants run once, on the 1.05 GHz grade's
+# copy.
 TEST_BENCH_JOBS ?= $(SIGNOFF_JOBS)
 
-test-bench:
+test-bench: grade-source
 	signoff run $(SIGNOFF_CONFIG) -j $(TEST_BENCH_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
-
-# release 1.1's bench and mutants on the patched copy
-test-rotate: rotate-source
-	signoff run signoff/gwd_rotate.toml -j $(SIGNOFF_JOBS) --only design,bench,coverage,mutants --out $(BUILD)/signoff/test-rotate
-
-# release 1.2's bench and mutants on its patched copy
-test-credit: credit-source
-	signoff run signoff/gwd_credit.toml -j $(SIGNOFF_JOBS) --only design,bench,coverage,mutants --out $(BUILD)/signoff/test-credit
 
 test-model:
 	$(PYTHON) -m pytest -q model
@@ -127,40 +112,29 @@ signoff-layout:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only placement,macros,grid,routing \
 	  --out $(BUILD)/signoff/layout
 
-# Own checks of release 1.0's routed layout, each judged against signoff/pending
-base-checks:
-	status=0; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) floorplan-verdict || status=1; \
-	$(MAKE) scan-sim || status=1; \
-	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/flow/results/asap7/gwd/base/7_eco.v || status=1; \
-	exit $$status
-
-# From a clean checkout: synthesis, the flow to GDS, the ECOs of releases 1.1 and 1.2 on it, the
-# speed grade's own layout, the hand-off views, sign-off in full and the own checks of every layout
-# A sign-off run of this block holds 10 to 14 GB, and three side by side ran out of memory, so
-# release 1.0 and release 1.2 run together, then release 1.1 and the speed grade, each with its log
-# in build/signoff. Every own check runs even when sign-off or an earlier check fails, and the
+# From a clean checkout: for each grade, synthesis, the flow to GDS with the post-route ECO, both
+# proofs and the hand-off views, then sign-off in full and the own checks of both layouts. The two
+# grades' flows run side by side, and so do their sign-off runs (10 to 17 GB each), each with its
+# log in build/signoff. Every own check runs even when sign-off or an earlier check fails, and the
 # target fails if any does.
+GRADE_CHAIN := grade-source synth equiv final equiv-final handoff grade-handoff-compare
+
 signoff:
-	$(MAKE) synth equiv final equiv-final handoff
-	$(MAKE) rotate-equiv rotate-equiv-final credit-equiv credit-equiv-final
-	$(MAKE) GRADE=fast grade-source synth equiv final equiv-final handoff grade-handoff-compare
+	mkdir -p $(BUILD)
+	status=0; \
+	$(MAKE) $(GRADE_CHAIN) > $(BUILD)/flow-base.log 2>&1 & base=$$!; \
+	$(MAKE) GRADE=fast $(GRADE_CHAIN) > $(BUILD)/flow-fast.log 2>&1 & fast=$$!; \
+	for job in $$base $$fast; do wait $$job || status=1; done; \
+	tail -n 5 $(BUILD)/flow-base.log $(BUILD)/flow-fast.log; \
+	test $$status -eq 0
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/full \
 	  > $(BUILD)/signoff/full.log 2>&1 & base=$$!; \
-	signoff run signoff/gwd_credit.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/credit \
-	  > $(BUILD)/signoff/credit.log 2>&1 & credit=$$!; \
-	$(MAKE) base-checks || status=1; \
-	$(MAKE) credit-checks || status=1; \
-	for job in $$base $$credit; do wait $$job || status=1; done; \
-	signoff run signoff/gwd_rotate.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/rotate \
-	  > $(BUILD)/signoff/rotate.log 2>&1 & rotate=$$!; \
 	signoff run signoff/gwd_fast.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/fast \
 	  > $(BUILD)/signoff/fast.log 2>&1 & fast=$$!; \
-	$(MAKE) rotate-checks || status=1; \
+	$(MAKE) grade-checks || status=1; \
 	$(MAKE) GRADE=fast grade-checks || status=1; \
-	for job in $$rotate $$fast; do wait $$job || status=1; done; \
-	for log in full credit rotate fast; do echo "== sign-off $$log"; tail -n 3 $(BUILD)/signoff/$$log.log; done; \
+	for job in $$base $$fast; do wait $$job || status=1; done; \
+	for log in full fast; do echo "== sign-off $$log"; tail -n 3 $(BUILD)/signoff/$$log.log; done; \
 	exit $$status

@@ -318,7 +318,7 @@ def main():
         text += [f"- {line}" for line in lef_found + details]
         if details and all(line.startswith("obstruction") for line in details):
             text += ["", "The macro statements and every pin, supply pins included, are equal. Only the obstructions",
-                     "differ, by the wiring of the ECO, and the chip routes nothing over the block."]
+                     "differ, by the block's own wiring, and the chip routes nothing over the block."]
     else:
         text.append(f"The abstracts are equal after their header lines ({lef_lines} lines).")
     text.append("")

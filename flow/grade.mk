@@ -1,21 +1,23 @@
-# Speed grade sources: release 1.2's patched RTL and benches with the grade's period
+# Speed grade sources, own checks and view comparison
 #
-# make GRADE=fast grade-source            the copy in build/fast/src, which synthesis of the speed grade reads
-# make GRADE=fast grade-handoff-compare   abstract and pin list of the grade's views against release 1.0's,
-#                                         and its model arcs against release 1.2's
-# make GRADE=fast grade-checks            own checks of the grade's routed layout, each judged against
-#                                         signoff/pending
+# make grade-source            the RTL and benches with the dispatcher patches, in BUILD/src
+# make grade-checks            own checks of the grade's routed layout, each judged against
+#                              signoff/pending
+# make grade-handoff-compare   abstract, pin list and model arcs of the views just built against the
+#                              grade's committed views and release 1.0's pin list
 #
-# The speed grade has release 1.2's function, so its source is release 1.0's frozen files with the
-# patches of releases 1.1 and 1.2 applied in order. Its description names the grade's period, its
-# constraints and its layout settings.
+# Releases 1.1 and 1.2 changed the dispatcher by the patches in eco/, which apply to the files in
+# rtl/ and tb/. Both grades synthesize that patched copy, whose description names the grade's period,
+# its constraints and its layout settings.
 
+ECO_NETLIST := $(FLOW_RESULTS)/7_eco.v
 GRADE_PATCHES := eco/rotate.patch eco/credit.patch
 GRADE_SRC := $(BUILD)/src
+RELEASE_SOURCES := design.json $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); \
+  print(" ".join(d["files"] + d["bench"]["files"]))') tb/gwd_macro_watch.sv $(wildcard rtl/macros/*.sv)
 
-.PHONY: grade-source
+.PHONY: grade-source grade-checks grade-handoff-compare floorplan-verdict
 
-ifneq ($(SYNTH_SOURCE),)
 $(eval $(call flow-checksum,grade-source,$(GRADE_PATCHES) $(RELEASE_SOURCES) flow/rotate_source.py flow/grade.mk))
 
 grade-source: $(GRADE_SRC)/design.json
@@ -24,27 +26,35 @@ $(GRADE_SRC)/design.json: $(FLOW_WORK)/grade-source.sum
 	$(PYTHON) flow/rotate_source.py $(addprefix --patch ,$(GRADE_PATCHES)) --period $(GRADE_PERIOD_NS) \
 	  --sdc $(SDC_PREFIX)func.sdc $(SDC_PREFIX)shift.sdc --flow-config $(FLOW_CONFIG) --out $(GRADE_SRC) $(RELEASE_SOURCES)
 
-# The pin list is held to release 1.0's (doc/pins.csv) and the abstract to release 1.0's views; the
-# arcs are compared with release 1.2's for the record, since the layout is a new one.
-GRADE_COMPARE_TABLE := runs/2026-12-25-release-2.0-views.inc
-
-.PHONY: grade-handoff-compare grade-checks
-
 grade-checks:
 	status=0; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) floorplan-verdict FLOORPLAN_VERDICT_DEF=$(ECO_DEF) FLOORPLAN_VERDICT_CHECK=floorplan-$(GRADE) \
-	  FLOORPLAN_VERDICT_OUT=$(BUILD)/checks/floorplan || status=1; \
+	$(MAKE) floorplan-verdict || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO_NETLIST) || status=1; \
 	exit $$status
 
+# The floorplan and scan items of the routed layout, judged against signoff/pending
+FLOORPLAN_VERDICT_DEF ?= $(ECO_DEF)
+FLOORPLAN_VERDICT_CHECK ?= floorplan-$(GRADE)
+FLOORPLAN_VERDICT_OUT ?= $(BUILD)/checks/floorplan
+
+floorplan-verdict:
+	@mkdir -p $(FLOORPLAN_VERDICT_OUT)
+	-$(FLOW_CHECK) --floorplan $(FLOORPLAN_DEF) --placed $(FLOORPLAN_VERDICT_DEF) \
+	  --results $(FLOORPLAN_VERDICT_OUT)/floorplan.tsv --check $(FLOORPLAN_VERDICT_CHECK) > $(FLOORPLAN_VERDICT_OUT)/floorplan.log 2>&1
+	$(PYTHON) checks/verdict.py --pending signoff/pending --check $(FLOORPLAN_VERDICT_CHECK) $(FLOORPLAN_VERDICT_OUT)/floorplan.tsv
+
+# The pin list is held to release 1.0's (doc/pins.csv), and the abstract and arcs are compared with
+# the grade's committed views, those of the release before until the new ones are committed.
+GRADE_VIEWS := $(if $(filter fast,$(GRADE)),views/fast,views)
+GRADE_COMPARE_TABLE := runs/2026-12-25-views-$(GRADE).inc
+
 grade-handoff-compare:
 	@test -f $(HANDOFF_DIR)/gwd.lef || { echo "run make GRADE=$(GRADE) handoff first"; exit 1; }
 	$(MAKE) --no-print-directory report-pins REPORT_COMMIT=none
-	$(PYTHON) flow/compare_views.py --lef views/gwd.lef $(HANDOFF_DIR)/gwd.lef --pins doc/pins.csv $(REPORT_PINS) \
-	  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner) views/credit/gwd_$(corner).lib $(HANDOFF_DIR)/gwd_$(corner).lib) \
-	  --layouts "release 1.0's views and pin list against the speed grade's $(notdir $(ECO_DEF))" \
-	  --arc-layouts "release 1.2's 9_credit.def against the speed grade's $(notdir $(ECO_DEF))" \
+	$(PYTHON) flow/compare_views.py --lef $(GRADE_VIEWS)/gwd.lef $(HANDOFF_DIR)/gwd.lef --pins doc/pins.csv $(REPORT_PINS) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner) $(GRADE_VIEWS)/gwd_$(corner).lib $(HANDOFF_DIR)/gwd_$(corner).lib) \
+	  --layouts "$(GRADE_VIEWS)/gwd.lef and release 1.0's pin list against $(notdir $(ECO_DEF)) of make GRADE=$(GRADE)" \
+	  --arc-layouts "$(GRADE_VIEWS) against $(notdir $(ECO_DEF)) of make GRADE=$(GRADE)" \
 	  --target "make GRADE=$(GRADE) grade-handoff-compare" --arcs $(HANDOFF_DIR)/compare_arcs.tsv --out $(GRADE_COMPARE_TABLE)
-endif
