@@ -1,20 +1,23 @@
 name,figure,value
-gwd,bench_cycles,5462
+gwd,bench_credit_single_core_batches,12
+gwd,bench_cycles,5458
 gwd,bench_return_to_tiler_cycles,8
-gwd,bench_tiler_prims_per_cycle,0.931
-gwd,cell_area_um2,15386.5
+gwd,bench_rotate_least_share,12
+gwd,bench_rotate_most_share,12
+gwd,bench_tiler_prims_per_cycle,0.935
+gwd,cell_area_um2,15661.9
 gwd,core_area_um2,53875.4
 gwd,die_area_um2,56438.6
 gwd,excepted_endpoints,4
 gwd,exceptions,4
-gwd,hold_slack_ns,0.015615
+gwd,hold_slack_ns,0.01524
 gwd,max_delays_ns,0.476
 gwd,period_ns,0.952
-gwd,power_mw,152.025
-gwd,setup_slack_ns,0.022644
-gwd,synth_cells,71649
-gwd,timed_endpoints,91770
-gwd,wire_length_um,1.18033e+06
+gwd,power_mw,152.673
+gwd,setup_slack_ns,0.021788
+gwd,synth_cells,73468
+gwd,timed_endpoints,91882
+gwd,wire_length_um,1.17468e+06
 gwd_credit,bench_credit_single_core_batches,12
 gwd_credit,bench_cycles,5478
 gwd_credit,bench_return_to_tiler_cycles,8
@@ -35,24 +38,24 @@ gwd_credit,synth_cells,72105
 gwd_credit,timed_endpoints,91882
 gwd_credit,wire_length_um,1.21111e+06
 gwd_fast,bench_credit_single_core_batches,12
-gwd_fast,bench_cycles,5478
+gwd_fast,bench_cycles,5458
 gwd_fast,bench_return_to_tiler_cycles,8
 gwd_fast,bench_rotate_least_share,12
 gwd_fast,bench_rotate_most_share,12
-gwd_fast,bench_tiler_prims_per_cycle,0.93
-gwd_fast,cell_area_um2,15786.8
+gwd_fast,bench_tiler_prims_per_cycle,0.935
+gwd_fast,cell_area_um2,15875.6
 gwd_fast,core_area_um2,53875.4
 gwd_fast,die_area_um2,56438.6
 gwd_fast,excepted_endpoints,4
 gwd_fast,exceptions,4
-gwd_fast,hold_slack_ns,0.014694
+gwd_fast,hold_slack_ns,0.014295
 gwd_fast,max_delays_ns,0.435
 gwd_fast,period_ns,0.869
-gwd_fast,power_mw,167.407
-gwd_fast,setup_slack_ns,0.023495
-gwd_fast,synth_cells,74268
+gwd_fast,power_mw,168.486
+gwd_fast,setup_slack_ns,0.01895
+gwd_fast,synth_cells,73773
 gwd_fast,timed_endpoints,91882
-gwd_fast,wire_length_um,1.19907e+06
+gwd_fast,wire_length_um,1.21389e+06
 gwd_rotate,bench_cycles,5479
 gwd_rotate,bench_return_to_tiler_cycles,8
 gwd_rotate,bench_rotate_least_share,12
