@@ -239,8 +239,8 @@ the layers column the routed length of the hop's nets by layer. The run is
 the longest distance from a driver pin to a load pin with no cell between
 them, and rep. counts the buffers and inverters on the hop's paths. The
 plan's layers and run stand under each measured figure. This table is of
-the layout after the post-route ECO (``7_eco.def``) as ``make signoff``
-built it on commit b254fe8, timed with the SPEF of ``make handoff``.
+release 1.3's layout after the post-route ECO (``7_eco.def``), timed with
+the SPEF of ``make handoff``.
 
 .. include:: busplan.rst
 
@@ -253,7 +253,8 @@ it.
 
 Every bus keeps its stations in the netlist, so the latencies of the
 specification hold, but the placer has not kept them where the plan put
-them. The write registers of all eight banks are spread over the west
+them. The figures below are of release 1.0's layout (commit b254fe8), and
+release 1.3's table above shows the same pattern. The write registers of all eight banks are spread over the west
 field and its gaps (x = 46 to 110 um, y = 50 to 169 um) instead of standing
 at the mouths of their pin channels, so the east banks get their write data
 over unrepeated runs of up to 233 um (bank 6) and the attribute writes over
@@ -283,9 +284,9 @@ every hop to 17 ps or more, and they are counted in the repeaters above.
 Holding the plan in a new layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 keeps the layout above as it is. A derivative that starts a new
-layout should hold the stations and layers by construction rather than
-leave them to the placer and the router. The 1.15 GHz speed grade tried
+The 1.05 GHz grade leaves the stations and layers to the placer and the
+router. A layout that must hold them should do so by construction. The
+1.15 GHz speed grade tried
 this section (see `The speed grade's bus plan`_ below), and the table after
 the list records the plan as it was written before that.
 
@@ -559,12 +560,27 @@ through M8 was what remained: the ties stopped short of every macro, so a
 macro's grid reached the logic beside it only through the M9 straps.
 The analysis spreads each macro's current over the nodes of its M4 supply
 pins, so the drop inside a macro's own grid counts in full. On the
-workload, the grid above keeps the drop to 17.2 mV (2.46%) on VDD, at a
-tag register file, and 9.4 mV on VSS.
+workload, the grid above keeps release 1.3's drop to 17.4 mV (2.48%) on
+VDD, at a tag macro's clock gate, and 9.2 mV on VSS.
 The figures of each run are in runs/.
 
+Releases 1.1 and 1.2 as ECOs
+----------------------------
+
+Releases 1.1 and 1.2 were built as functional ECOs, one on the other, on
+release 1.0's routed database. From release 1.3 on, each grade is laid out
+whole from the RTL with both patches applied (``make grade-source``), so
+the ECO scripts stand in the tree outside the build and CI:
+flow/release.mk, flow/release_handoff.mk, flow/eco_functional.tcl,
+flow/eco_cone.py, flow/picture_eco.tcl, tools/release.mk,
+tests/scan/drop_flops.py, the small plan cases in tests/cases/eco_plan and
+the configurations ``gwd_rotate`` and
+``gwd_credit`` with their exception lists. They run at commit 70f3490, the
+last that includes them in ``make``, and this section describes them as
+they ran there.
+
 Release 1.1 ECO
----------------
+~~~~~~~~~~~~~~~
 
 Release 1.1 changes only the dispatcher's tie rule (Phuket-GWD
 specification, Staging and dispatch), and keeps release 1.0's layout. The
@@ -671,7 +687,7 @@ means rewiring scan hops, which moves released wires, and release 1.2 does
 it (see `Release 1.2 ECO`_).
 
 Release 1.2 ECO
----------------
+~~~~~~~~~~~~~~~
 
 Release 1.2 counts the dispatch credit pulse that a core sends right after
 its restart answer (Phuket-GWD specification, Link restart), and puts

@@ -13,11 +13,11 @@ cycle.
 What is seen at the ports is specified in Phuket-GWD interface. This page
 gives what the cores, the tiler and the chip must do to match it, and how
 to load the hand-off views. Every figure here is measured on the routed
-layout after the post-route ECO, on the frozen outline of
-274.320 x 205.740 um, as ``make signoff`` built it on commit b254fe8. The
-flow is deterministic, and release 1.0 (commit 9f5f1d4) has the same
-layout and figures. The 1.15 GHz speed grade of release 2.0 has its own
-section, `1.15 GHz speed grade`_, with its targets.
+layout of release 1.3 after the post-route ECO, on the frozen outline of
+274.320 x 205.740 um, unless it names another release. The 1.15 GHz speed
+grade (releases 2.0 and 2.1) has its own section, `1.15 GHz speed grade`_,
+with its targets, and `Releases 1.0 to 1.2 and 2.0`_ gives what differs on
+the releases before 1.3 and 2.1.
 
 Core links
 ----------
@@ -60,6 +60,8 @@ return loop is 6 cycles for a core that loads its beat register in the cycle
 after it registers the credit pulse. The two spare credits cover up to two
 more cycles, so a core keeps one beat a cycle going as long as its beat
 register is loaded within three cycles of registering the credit.
+Releases 1.0 to 1.2 and 2.0 send each pulse one cycle later (see
+`Releases 1.0 to 1.2 and 2.0`_).
 
 Beat order
 ~~~~~~~~~~
@@ -167,11 +169,12 @@ sink (Phuket-GWD specification, Clocking).
 ======  =============  ==============  ============  =======
 corner  mean arrival   earliest        latest        skew
 ======  =============  ==============  ============  =======
-SS      293.6 ps       264.7 ps        321.9 ps      49.0 ps
-FF      186.2 ps       166.5 ps        208.3 ps      37.1 ps
+SS      296.4 ps       275.5 ps        317.3 ps      54.9 ps
+FF      186.6 ps       174.2 ps        199.1 ps      37.0 ps
 ======  =============  ==============  ============  =======
 
-If the neighbours' mean arrival differs from the GWD's, the chip must
+Release 1.0's mean arrival was 293.6 ps at SS and 186.2 ps at FF. If the
+neighbours' mean arrival differs from the GWD's, the chip must
 deliver the clock earlier to the block with the longer tree, by the
 difference, because otherwise the difference comes out of the link budgets.
 
@@ -184,10 +187,10 @@ Pins
 The cores and the tiler adopt this pin order and place their own link pins
 in the same order along the facing edge, so that every link runs straight
 across. Pins alternate between two layers along each edge, each on its own
-tracks. The table gives die coordinates in um of the routed layout that
-``make signoff`` built on commit b254fe8, on the frozen die of
-274.320 x 205.740 um, with the origin at the south-west corner. The
-post-route ECO moves no pin. Every port's layer, centre and width, in order along
+tracks. The table gives die coordinates in um on the frozen die of
+274.320 x 205.740 um, with the origin at the south-west corner. Every
+release has the pins of release 1.0's layout, and the post-route ECO moves
+no pin. Every port's layer, centre and width, in order along
 its edge, is in the generated pin list ``doc/pins.csv`` (``make report-pins``).
 
 .. list-table::
@@ -275,12 +278,12 @@ on the workload of the top testbench in mode func at 0.7 V.
 item                               value
 =================================  ==================================
 supply                             0.7 V, one domain
-workload power                     152.0 mW, of which 131.9 mW in
+workload power                     152.7 mW, of which 131.9 mW in
                                    the macros
-static IR drop, workload           2.46% (17.2 mV) on ``VDD``, 1.35%
-                                   (9.4 mV) on ``VSS``, limit 3%
+static IR drop, workload           2.48% (17.4 mV) on ``VDD``, 1.32%
+                                   (9.2 mV) on ``VSS``, limit 3%
                                    (21 mV) per rail
-current                            about 217 mA per rail, 11 mA per
+current                            about 218 mA per rail, 11 mA per
                                    ``VDD`` bump and 9 mA per ``VSS``
                                    bump
 =================================  ==================================
@@ -465,65 +468,42 @@ on the GWD's instance. Note the following when the models are used.
 * The models carry no on-chip variation. The block is signed off with
   derates of 0.95 and 1.05 on cells and wires (0.90 and 1.10 on the
   macros), so the chip must set the same derates on the GWD's instance.
-  Without them the models' clock-to-output arcs read up to 30 ps early on
-  late paths and up to 28 ps late on early ones at SS, which makes hold at
+  Without them, on release 1.0's layout, the models' clock-to-output arcs
+  read up to 30 ps early on late paths and up to 28 ps late on early ones
+  at SS, which makes hold at
   the neighbours' inputs look better than it is.
 * The models are written without the port drivers that the block's own
   checks assume, so the chip times each link with its real driver.
 * ``gpu_rst_n`` is bounded inside the block by a maximum delay that ignores
   the clock latency. A Liberty arc cannot say that, so the models give it
   an ordinary setup arc to the synchronizer, which differs from the block's
-  bound by the synchronizer's clock latency (280 ps at SS). The chip must
+  bound by the synchronizer's clock latency (288 ps at SS). The chip must
   treat the pin as asynchronous, as `Reset`_ says.
 * The models' arcs agree with the routed netlist and its SPEF within 0.7 ps
   at both corners on every link and scan port.
 * The hand-off SDC times outputs without clock reconvergence credit against
-  the reference register, so its output slacks read 6 to 41 ps below those
-  of the block's own constraints.
+  the reference register, so on release 1.0's layout its output slacks
+  read 6 to 41 ps below those of the block's own constraints.
 
-Release 1.1, the rotating tie-break applied as an ECO to release 1.0's
-routed database, hands over the same views. ``make handoff`` builds them
-into ``build/rotate/handoff`` beside release 1.0's, the LEF and timing
-models are committed in ``views/rotate/``, and ``make
-rotate-handoff-compare`` holds them against release 1.0's. The outline, the
-macro statements and every pin of the abstract, supply pins included, are
-unchanged, and the pin list is equal in all 2,365 pins (edge, order, layer,
-place and width). Only the obstructions differ, because the ECO's wiring in
-the upper third of the block covers between 35 and 400 um2 more on each of M2 to M7.
-The chip routes nothing over the block, so its neighbours see no change,
-but the chip should read release 1.1's abstract. Of the 9,106 model arcs
-(4,553 at each corner), 335 move by more than 1 ps and 37 by more than 5 ps,
-31 of these on the return links of cores 4 and 5 and 4 on ``scan_out[5]``,
-whose chain ends on a pin register of core 5. The router moved the wires of
-those pin registers while it routed the patch. The largest changes at SS are the setup arc of
-``ret4_data[68]`` (+15.8 ps) and the clock-to-output of ``scan_out[5]``
-(+14.3 ps), and at FF the hold arc of ``ret5_data[50]`` (+7.4 ps).
-These figures come from ``make rotate`` and ``make handoff`` on the
-development build (the run record of release 1.1 gives the commit).
-
-Release 1.2, applied as an ECO to release 1.1's routed database, hands over
-the same views in ``build/credit/handoff``, with the LEF and timing models
-committed in ``views/credit/``. ``make credit-handoff-compare`` holds the
-abstract and the pin list against release 1.0's, and the model arcs against
-release 1.1's. The macro statements and every pin are unchanged, and the
-pin list is equal in all 2,365 pins. Of the 9,106 arcs, 273 move by more
-than 1 ps and 16 by more than 5 ps against release 1.1: the clock-to-output
-of ``scan_out[5]`` (+12.2 ps at SS, +5.2 ps at FF), setup and hold arcs of
-``ret4_data`` bits 36, 45 and 48, ``ret5_data`` bits 31 and 51 and
-``disp4_credit`` (up to +10.6 ps at SS), and the minimum period (+6.2 ps at
-SS). The last flop of chain 5 hangs on a leaf beside the one that took 14
-of the flops that release 1.2 moves, below the same clock buffer, so its
-clock arrives later; the pin registers of cores 4 and 5 lie in the same
-corner, though their clock paths were not traced. The chip should read
-release 1.2's views and rerun its flat timing. These figures come from ``make credit`` and ``make
-handoff`` on the run of record of release 1.2 (run F in its run record).
+Releases 1.3 and 2.1 are layouts of their own, so every model arc differs
+from the release before at the same grade. Against release 1.0's views,
+release 1.3's arcs move by up to +157.3 ps (the setup arc of
+``ret4_data[30]`` at SS), and against release 2.0's, release 2.1's by up to
+-128.7 ps (the setup arc of ``idx_data[20]`` at SS). The outline, the macro
+statements and every pin of the abstract, supply pins included, are
+unchanged, and so is the pin list in all 2,365 pins. Only the obstructions
+differ, by the block's own wiring. The chip must read the new views and
+rerun its flat timing (``make grade-handoff-compare``, with and without
+``GRADE=fast``, wrote these comparisons into the run record of releases 1.3
+and 2.1).
 
 1.15 GHz speed grade
 --------------------
 
-Release 2.0 is a second speed grade of the GWD for the faster part of the
-GPU, at 1.15 GHz (0.869 ns in mode func). It has release 1.2's function and
-the same cycle behaviour at every port, so every rule above that is counted
+Releases 2.0 and 2.1 are a second speed grade of the GWD for the faster
+part of the GPU, at 1.15 GHz (0.869 ns in mode func). Release 2.1 has
+release 1.3's RTL, and release 2.0 release 1.2's. Each has the cycle
+behaviour of its 1.05 GHz counterpart at every port, so every rule above that is counted
 in cycles holds unchanged, the credit counts, the link restart and the
 minimum reset length included. What changes for the neighbours is the
 period and their share of it.
@@ -564,10 +544,29 @@ and reset are as in `Test`_ and `Reset`_, with 16 chains shifted at
 100 MHz.
 
 The measured figures and the hand-off views in this document belong to
-releases 1.0 to 1.2, and that includes the mean clock arrival to which the
+release 1.3, and that includes the mean clock arrival to which the
 neighbours build. The speed grade's layout is measured on its own, and its
 figures, the mean arrival among them, follow in its run records with its
 hand-off views.
+
+Releases 1.0 to 1.2 and 2.0
+---------------------------
+
+Releases 1.0, 1.1, 1.2 and 2.0 were handed over with two faults that
+releases 1.3 and 2.1 mend, with the same outline, pins and pin order.
+
+* The injector's head check can pass over a primitive that enters the
+  fetch window where the check stands. With a full window, which a tiler
+  that drops ``tile_ready`` often or a late vertex brings, the stream to the
+  tiler can then stop for good, with ``tile_valid`` at 0 although every
+  vertex is back. Only a reset of the GWD recovers.
+* Each return credit pulse leaves one cycle late, so the return loop is 7
+  cycles. A core keeps one beat a cycle only if it loads its beat register
+  within two cycles of registering the credit; one that takes three gets
+  200 beats through in 224 cycles.
+
+Releases 1.0 and 1.1 also drop the first dispatch credit after the restart
+answer (see `Link restart`_).
 
 What the block needs from the chip
 ----------------------------------

@@ -258,7 +258,7 @@ For each pair of cores the dispatcher registers one bit that says whether
 the lower-numbered core has no more outstanding vertices than the other, and
 from release 1.1 a second bit that is set when the two counts are equal.
 Within a tied pair the core nearer after the previous batch's core
-(``batch_core``) wins. Release 1.1 is built as a functional ECO on release
+(``batch_core``) wins. Release 1.1 was built as a functional ECO on release
 1.0's routed layout (Phuket-GWD floorplan, Release 1.1 ECO).
 
 Return and banks
@@ -600,8 +600,8 @@ needs the GWD's exact credit count to predict each batch's core.
 Release 1.2 also opens the counter on ``answer_station``, which is high in
 exactly the cycle before ``link_up`` rises, so pulse 1 is counted at edge 4.
 Pulse 0 still reaches the counter one edge earlier and is dropped, as is
-every pulse before it. Nothing else at the ports changes. Release 1.2 is a
-functional ECO on release 1.1's routed layout. The window model times the
+every pulse before it. Nothing else at the ports changes. Release 1.2 was
+built as a functional ECO on release 1.1's routed layout. The window model times the
 answer and the pulses along these registers, and it fails with the counter
 of releases 1.0 and 1.1 (Phuket-GWD models, Window model).
 
@@ -747,13 +747,16 @@ changes close to a clock edge. The tester must change it while ``gpu_clk``
 is stopped, or at least 1 ns after a rising edge of ``gpu_clk`` and at least
 3 ns before the next one, both when it rises before the first shift edge of
 a load and when it falls before the capture edge. The falling edge of a
-10 ns shift cycle meets both bounds. On the routed layout of release 1.0
-(commit 9f5f1d4, ``make signoff``) at SS, the tree reaches its slowest test
-enable 2,136 ps after the pin, with a worst slew of 292 ps at a load, so
-3 ns leaves about 0.8 ns for the slew and the setup time of the test
-enable. The 1 ns after an edge covers the clock insertion delay (at most
-380 ps), within which a test enable near the pin, reached after 117 ps,
-could otherwise change before its own clock edge arrives.
+10 ns shift cycle meets both bounds. The bounds were derived on the routed
+layout of release 1.0 at SS, where the tree reached its slowest test enable
+2,136 ps after the pin, with a worst slew of 292 ps at a load, so 3 ns
+leaves about 0.8 ns for the slew and the setup time of the test enable.
+The 1 ns after an edge covers the clock insertion delay (at most 380 ps),
+within which a test enable near the pin, reached after 117 ps on that
+layout, could otherwise change before its own clock edge arrives. Release
+1.3's tree, in the table below (``make report-scan-en``), reaches its
+slowest test enable after 1,960 ps and its nearest after 94 ps, within the
+same bounds.
 
 The tree is too slow to switch within one functional cycle of 952 ps, so
 an at-speed capture cannot be launched by the last shift edge. A capture
@@ -766,12 +769,14 @@ at 1.05 GHz must launch and capture on two functional edges after
 Speed grades
 ------------
 
-The block comes in two speed grades. Releases 1.0 to 1.2 are the 1.05 GHz
-grade. Release 2.0 adds a 1.15 GHz grade for the faster part of the GPU,
-with release 1.2's function (the rotating tie-break, and the credit counted
-from the cycle after the restart answer). It is its own layout, built from
-release 1.2's RTL, which is release 1.0's frozen RTL with the patches of
-releases 1.1 and 1.2 applied. Both grades have the same cycle behaviour at
+The block comes in two speed grades. Releases 1.0 to 1.3 are the 1.05 GHz
+grade, and releases 2.0 and 2.1 the 1.15 GHz grade for the faster part of
+the GPU. Releases 1.3 and 2.1 have the same RTL: the files in rtl/ with the
+dispatcher patches of releases 1.1 and 1.2 applied (the rotating tie-break,
+and the credit counted from the cycle after the restart answer), and the
+head check and return credit rules of `Primitive queue and injection`_ and
+`Credit loops`_. Each grade is a layout of its own from that RTL at its
+period. Both grades have the same cycle behaviour at
 every port, so every cycle table in this specification holds for both, and
 so do the latencies, the credit loops and the reset and restart lengths.
 They also share the outline of 274.320 x 205.740 um (see `RTL freeze`_), the
@@ -781,9 +786,8 @@ A chip can therefore take either grade in the same place.
 ========================================  ============================  ================================
 item                                      1.05 GHz grade                1.15 GHz grade
 ========================================  ============================  ================================
-releases                                  1.0, 1.1 and 1.2              2.0
-sign-off configuration                    ``gwd``, ``gwd_rotate`` and   ``gwd_fast``
-                                          ``gwd_credit``
+releases                                  1.0 to 1.3                    2.0 and 2.1
+sign-off configuration                    ``gwd``                       ``gwd_fast``
 period and budgets                        constraints/grade_1g05.sdc    constraints/grade_1g15.sdc
 mode constraints                          constraints/gwd_func.sdc and  constraints/gwd_fast_func.sdc
                                           gwd_shift.sdc                 and gwd_fast_shift.sdc
@@ -837,27 +841,27 @@ from 3.0 mW to 3.29 mW and counts 3.3 mW, and each smaller macro goes from
 (16 x 3.3 mW and 26 x 1.65 mW), and the static drop must still stay within
 3% per rail.
 
-The SLVT limit is 32% of cells in both grades. Release 1.2 of the 1.05 GHz
-grade uses 4.70% (``make signoff`` on commit 604e48e), which leaves the
-faster grade room for SLVT cells within the same limit. Hold at FF
+The SLVT limit is 32% of cells in both grades. Release 1.3 uses 4.25% of
+cells and release 2.1 3.81% (own SLVT check), so both grades leave room
+within the same limit. Hold at FF
 must be met in both grades, and we aim for at least +10 ps at FF as margin
 for the chip's flat timing.
 
 Scan shift stays at 100 MHz in both grades. The bounds on when ``scan_en``
 may change (see `Scan`_) were derived from the tree of release 1.0's layout.
 On the faster grade's routed layout the tree reaches its last load
-1,745 ps after the pin at SS, with a worst slew of 290 ps, so the same
+1,705 ps after the pin at SS, with a worst slew of 293 ps, so the same
 bounds hold (``make GRADE=fast report-scan-en``, table below). At 1.15 GHz,
 too, an at-speed capture launches and captures on two functional edges
 after ``scan_en`` has settled at 0.
 
 .. include:: scan_en_fast.rst
 
-The 1.15 GHz grade is checked as release 1.2 is, with full scan on 16
+Both grades are checked alike, with full scan on 16
 chains, clock gating, the four-state reset check, the proofs that the
 synthesized and the routed netlists equal the RTL, the workload and latency
 runs, and the rotate and credit runs of `Verification`_. This section gives
-the grade's targets. The figures measured on its layout are in its run
+the grades' targets. The figures measured on each layout are in its run
 records.
 
 Verification

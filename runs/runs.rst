@@ -36,6 +36,11 @@ speed grade trial     GDS and ECO         +22.7      0         +14.6     50     
 plan stations (a3)    global route        -96.0      -9,092    not run   3,000     not run  56,439 (c)  2026-12-25-release-2.0-closure.rst
 tree bound 20 (a8)    GDS and ECO         +20.1      0         +15.9     44        0        56,439 (c)  2026-12-25-release-2.0-closure.rst
 speed grade closed    GDS and ECO         +20.0      0         +15.5     59        0        56,439 (c)  2026-12-25-release-2.0-closure.rst
+stall and credit      unit benches        n/a        n/a       n/a       n/a       n/a      n/a         2026-12-25-release-1.3-2.1.rst
+release 1.3 layout    GDS and ECO         +16.4      0         +16.3     4         0        56,439 (c)  2026-12-25-release-1.3-2.1.rst
+release 2.1 layout    GDS and ECO         +12.7      0         +15.2     49        0        56,439 (c)  2026-12-25-release-1.3-2.1.rst
+release 1.3 (run I)   full sign-off       +21.8 (d)  0         +15.2(d)  4         0        56,439 (c)  2026-12-25-release-1.3-2.1.rst
+release 2.1 (run J)   full sign-off       +18.9 (d)  0         +14.3(d)  49        0        56,439 (c)  2026-12-25-release-1.3-2.1.rst
 ====================  ==================  =========  ========  ========  ========  =======  ==========  ===================================
 
 (c) Die area. (d) Sign-off's own figures, worst over modes and corners.
