@@ -493,9 +493,9 @@ release 1.3's arcs move by up to +157.3 ps (the setup arc of
 statements and every pin of the abstract, supply pins included, are
 unchanged, and so is the pin list in all 2,365 pins. Only the obstructions
 differ, by the block's own wiring. The chip must read the new views and
-rerun its flat timing (``make grade-handoff-compare``, with and without
-``GRADE=fast``, wrote these comparisons into the run record of releases 1.3
-and 2.1).
+rerun its flat timing (the comparisons of ``make grade-handoff-compare``,
+with and without ``GRADE=fast``, are in the run record of releases 1.3 and
+2.1).
 
 1.15 GHz speed grade
 --------------------

@@ -46,9 +46,10 @@ floorplan-verdict:
 	$(PYTHON) checks/verdict.py --pending signoff/pending --check $(FLOORPLAN_VERDICT_CHECK) $(FLOORPLAN_VERDICT_OUT)/floorplan.tsv
 
 # The pin list is held to release 1.0's (doc/pins.csv), and the abstract and arcs are compared with
-# the grade's committed views, those of the release before until the new ones are committed.
+# the grade's committed views, those of the release before until the new ones are committed. A run
+# record takes the table by GRADE_COMPARE_TABLE=runs/NAME.inc.
 GRADE_VIEWS := $(if $(filter fast,$(GRADE)),views/fast,views)
-GRADE_COMPARE_TABLE := runs/2026-12-25-views-$(GRADE).inc
+GRADE_COMPARE_TABLE ?= $(HANDOFF_DIR)/compare_views.inc
 
 grade-handoff-compare:
 	@test -f $(HANDOFF_DIR)/gwd.lef || { echo "run make GRADE=$(GRADE) handoff first"; exit 1; }

@@ -152,8 +152,9 @@ arc of ``gpu_rst_n``, which differs by the synchronizer's clock latency
 Views
 -----
 
-``make grade-handoff-compare`` held each new set of views against the one
-committed before it, release 1.0's at 1.05 GHz and release 2.0's at
+``make grade-handoff-compare GRADE_COMPARE_TABLE=runs/...``, with and
+without ``GRADE=fast`` and before the new views were committed, held each
+new set of views against the one committed before it, release 1.0's at 1.05 GHz and release 2.0's at
 1.15 GHz, and both pin lists against release 1.0's. The macro statements and
 every pin are equal; the obstructions and every model arc differ, since
 these are new layouts.
