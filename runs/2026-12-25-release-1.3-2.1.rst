@@ -126,6 +126,16 @@ unit benches' tests above stand for them. The worst setup path of release
 release 2.1 from ``tile_ready`` to ``u_inject.tile_data[118]``. The worst
 output path of release 1.3 is ``ret4_credit`` at +172.7 ps.
 
+``make signoff`` on a clean clone of commit 959e50a (run K) built both
+grades side by side, ran both configurations side by side and every own
+check of both layouts, and ended with exit 0 after 80 minutes: ``SIGNOFF
+PASS gwd: 28 passed`` and ``SIGNOFF PASS gwd_fast: 28 passed`` (lock not
+applicable in a clone without the lock folder). Its layouts equal the
+development build's (7_eco.def sha256 bce68199 at 1.05 GHz and d63dcd12 at
+1.15 GHz, also in the CI trial at other thread counts), and the figures it
+recorded equal those of runs I and J. Its view comparisons, against the
+views just committed, found the arcs equal (0.0 ps).
+
 The own checks of both layouts passed (``make grade-checks`` and ``make
 GRADE=fast grade-checks``):
 
