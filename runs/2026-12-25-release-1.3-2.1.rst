@@ -136,6 +136,14 @@ development build's (7_eco.def sha256 bce68199 at 1.05 GHz and d63dcd12 at
 recorded equal those of runs I and J. Its view comparisons, against the
 views just committed, found the arcs equal (0.0 ps).
 
+In the same clone, moved on to commit ffbc3b4, which adds only documents and
+a change of where the view comparison writes its table, ``signoff run
+--release`` on both configurations side by side (run L, about 55 minutes)
+ended ``SIGNOFF PASS gwd: 30 passed`` and ``SIGNOFF PASS gwd_fast: 30
+passed``, lock, committed views, goals (7 of 7) and recorded figures (21 of
+21) included. At a release the main bench alone counts, and mutants 2 and
+94 survive it in both, as in every release since 1.0.
+
 The own checks of both layouts passed (``make grade-checks`` and ``make
 GRADE=fast grade-checks``):
 
