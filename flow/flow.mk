@@ -34,13 +34,15 @@ PLACE_INPUTS := $(FLOW_CONFIG_FILES) flow/scan_stitch.tcl flow/resize_pre.tcl $(
 .PHONY: floorplan place picture check-floorplan check-floorplan-fails flow-force
 
 # checksum file of a stage: $(1) name, $(2) input files
+# Each make writes a temporary file of its own, since CI's chains may check the same stage at once.
 define flow-checksum
 $(FLOW_WORK)/$(1).sum: flow-force $(3)
 	@mkdir -p $(FLOW_WORK)
 	@test -n "$(OPENROAD_EXE)" || { echo "OPENROAD_EXE is not set (tools/tools.mk)"; exit 1; }
 	@for f in $(2); do test -f $$$$f || { echo "missing input $$$$f"; exit 1; }; done
-	@{ sha256sum $(2); echo "$(FLOW_DONT_USE)"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@tmp=$$$$(mktemp $$@.new.XXXXXX); \
+	{ sha256sum $(2); echo "$(FLOW_DONT_USE)"; } > $$$$tmp; \
+	if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 endef
 
 $(eval $(call flow-checksum,floorplan,$(FLOORPLAN_INPUTS)))
