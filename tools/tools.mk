@@ -27,8 +27,9 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_DIR)/inputs.sum: tools-force $(if $(SYNTH_SOURCE),$(SYNTH_SOURCE)design.json)
 	@mkdir -p $(SYNTH_DIR)
 	@for f in $(SYNTH_INPUTS); do test -f $$f || { echo "missing input $$f"; exit 1; }; done
-	@{ sha256sum $(SYNTH_INPUTS); echo "aim $(SYNTH_AIM)"; gatesyn --version; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tmp=$$(mktemp $@.new.XXXXXX); \
+	{ sha256sum $(SYNTH_INPUTS); echo "aim $(SYNTH_AIM)"; gatesyn --version; } > $$tmp; \
+	if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
 	rm -rf $(SYNTH_NETLIST) $(SYNTH_DIR)/stages
