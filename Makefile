@@ -90,7 +90,7 @@ test-bench: grade-source
 	signoff run $(SIGNOFF_CONFIG) -j $(TEST_BENCH_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
 
 test-model:
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q model tests/scan
 
 test-units:
 	bash tests/run_units.sh

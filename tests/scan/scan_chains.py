@@ -106,6 +106,14 @@ def trace(cells, loads, aliases):
     return chains, errors, visited
 
 
+def balance_error(lengths):
+    """The floorplan check's balance bound, which an ECO's added flops may use up: the longest and
+    the shortest chain differ by at most 1 % of the longest, and never less than 2 flops."""
+    if max(lengths) - min(lengths) > max(2, 0.01 * max(lengths)):
+        return f"chains are not balanced: lengths {min(lengths)} to {max(lengths)}"
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -123,10 +131,9 @@ def main():
     for name in flops:
         if name not in visited:
             errors.append(f"{name} ({cells[name][0]}) is on no chain")
-    # The floorplan check's balance bound, which an ECO's added flops may use up
-    lengths = [len(order) for order, _ in chains]
-    if max(lengths) - min(lengths) > max(2, 0.01 * max(lengths)):
-        errors.append(f"chains are not balanced: lengths {min(lengths)} to {max(lengths)}")
+    error = balance_error([len(order) for order, _ in chains])
+    if error:
+        errors.append(error)
     for k, (order, _) in enumerate(chains):
         if order and re.search(r"u_sync[./]stage1", order[-1]):
             errors.append(f"chain {k}: ends on the synchronizer's first stage {order[-1]}")
