@@ -44,7 +44,7 @@ f7a4cd9). The bad cases of these checks run on the 1.05 GHz grade.
 Runs
 ----
 
-Both runs are ``.ci/run`` on a clean clone of main with an empty HOME and
+All three runs are ``.ci/run`` on a clean clone of main with an empty HOME and
 the system PATH (/usr/local/sbin, /usr/local/bin, /usr/sbin, /usr/bin,
 /sbin, /bin), memory in use sampled every 20 s.
 
@@ -55,15 +55,20 @@ M     20fcec2   27.2 min    base 736 s, fast 1,405 s, test 1,617 s,      17.8 GB
                             layout 1,628 s
 N     f7a4cd9   40.2 min    base 745 s, test 1,639 s, layout 1,647 s,    19.1 GB
                             fast 2,405 s
+O     bebf979   43.5 min    base 744 s, test 1,728 s, layout 1,743 s,    19.0 GB
+                            fast 2,608 s
 ====  ========  ==========  ===========================================  ===========
 
-Both ended with exit 0. In both, the routed DEFs are those of runs I and J
-(SHA-256 beginning bce68199 at 1.05 GHz and d63dcd12 at 1.15 GHz). In run
-N the 1.15 GHz grade's own checks read the figures of run J: insertion
+All three ended with exit 0. In each, the routed DEFs are those of runs I and J
+(SHA-256 beginning bce68199 at 1.05 GHz and d63dcd12 at 1.15 GHz). In runs
+N and O the 1.15 GHz grade's own checks read the figures of run J: insertion
 373.5 ps and skew 48.1 ps at SS, by the flow's own timing setup +12.7 ps
 at SS and hold +15.2 ps at FF, SLVT 3.81 % of cells, 28 of 28 floorplan and scan
 items, SCAN PASS, XCHECK PASS; sign-off's placement (4 items), grid (7),
 macros (19) and routing (6) checks passed on its routed layout.
+
+Run O adds the scan trace's balance bound cases to the test command
+(commit 3aa1791; 35 tests where there were 31) and a README correction.
 
 The 1.15 GHz chain is now the longest: its detailed routing and post-route
 ECO take 21 minutes at 3 threads, and sign-off's layout checks 15 more.

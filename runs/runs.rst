@@ -43,7 +43,7 @@ release 1.3 (run I)   full sign-off       +21.8 (d)  0         +15.2(d)  4      
 release 2.1 (run J)   full sign-off       +18.9 (d)  0         +14.3(d)  49        0        56,439 (c)  2026-12-25-release-1.3-2.1.rst
 1.3 and 2.1 (run K)   make signoff        as I, J    0         as I, J   4, 49     0        56,439 (c)  2026-12-25-release-1.3-2.1.rst
 1.3 and 2.1 (run L)   release sign-off    as I, J    0         as I, J   4, 49     0        56,439 (c)  2026-12-25-release-1.3-2.1.rst
-CI (runs M, N)        CI, both grades     +16.4(f)   0         +16.3(f)  4, 49     0        56,439 (c)  2026-12-26-ci.rst
+CI (runs M to O)      CI, both grades     +16.4(f)   0         +16.3(f)  4, 49     0        56,439 (c)  2026-12-26-ci.rst
 ====================  ==================  =========  ========  ========  ========  =======  ==========  ===================================
 
 (c) Die area. (d) Sign-off's own figures, worst over modes and corners.
