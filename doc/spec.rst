@@ -629,10 +629,10 @@ REUSE_BATCHES, so one group adds at most 8 + 3 = 11. Seven groups add at most
 With full batches the wrap comes about every two milliseconds and costs
 about 140 cycles. A stream of very short draws advances the serial by 8 a
 draw. Each such draw is a batch of its own, and the injector takes one
-descriptor every two cycles (Primitive queue and injection), so draws of no
-index or of one index go in at 0.5 a cycle, with fast cores and the tiler
-always ready. A wrap then comes about every 16,400 cycles and costs under 1%
-in that unusual case.
+descriptor every two cycles (Unit connections), so draws of no index or of
+one index go in at 0.5 a cycle, with fast cores and the tiler always ready.
+A wrap then comes about every 16,400 cycles and costs under 1% in that
+unusual case.
 
 Batches without primitives
 --------------------------
